@@ -61,14 +61,16 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 # GOALS
+# 2 x ceil(192 / 64) x (64 + 64) at the 64 lanes set after trial synthesis
 [[goal]]
 figure = "bench_beam_cycles"
-max = 896
+max = 768
 
 [[goal]]
 figure = "bench_event_latency_cycles"
 max = 6
 
+# Outline fixed at RTL freeze: 2882.56 x 1441.28 um, 2:1, 62 % utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 4154600

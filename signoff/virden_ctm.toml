@@ -69,10 +69,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
-
-# GOALS
-# At the chosen 64 lanes a beam takes 2 x 3 x (64 + 64) = 768 cycles, so the throughput goal is
-# tighter than the locked 896, which is the figure for 48 lanes.
-[[goal]]
-figure = "bench_beam_cycles"
-max = 768

@@ -26,7 +26,7 @@ Figures come from the whole sign-off run r05 (`make signoff` at commit 92990a8, 
 | DRC, LVS, antennas | clean | 0, pass, 0 | met |
 | Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 17 of 20 mutants caught | met |
 
-Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The locked limits hold the beam figure to 896 cycles, which is the figure for 48 lanes, so the sign-off configuration adds the 768 cycles of the chosen 64 lanes as a tighter goal.
+Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The locked limits hold the beam figure to 768 cycles, 2 x 3 x (64 + 64) at the 64 lanes, and the die area to the frozen outline.
 
 ## RTL freeze
 
