@@ -10,8 +10,8 @@ set reports $env(FLOW_DIR)/reports
 file mkdir $reports
 
 # PARASITICS
-extract_parasitics -ext_model_file $env(RC_RULES)
-write_spef $reports/$name.spef
+source [file dirname [info script]]/extraction.tcl
+extract_signoff_parasitics $reports/$name.spef
 read_spef $reports/$name.spef
 
 # PATHS
