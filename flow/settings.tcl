@@ -35,7 +35,7 @@ set trunk_spacing 0.42
 # reaches Metal1 pins from Metal2.
 set signal_layers Metal2-Metal5
 set trunk_layers Metal4-Metal5      ;# clock nets that reach no register
-set pin_reach 4.0                   ;# um of trunk wire below Metal4 that counts as a way into a pin
+set pin_reach 3.78                  ;# um below Metal4 that counts as a way into a pin, one cell row
 # Metal2 carries most pin access and gives up the most capacity.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.1                 ;# ns kept at the fast corner, for the SRAM inputs above all

@@ -96,6 +96,8 @@ set rows {}
 set totals [dict create]
 set access 0
 set longest_access 0.0
+set access_pieces [dict create]
+set access_lengths [dict create]
 set off_rule 0
 set unrouted {}
 foreach net $trunks {
@@ -141,6 +143,10 @@ foreach net $trunks {
               set kind access
               incr access
               set longest_access [expr {max($longest_access, $length)}]
+              set key [expr {$below ? "below" : "taper"}]
+              dict incr access_pieces "$key $name"
+              if {![dict exists $access_lengths "$key $name"]} { dict set access_lengths "$key $name" 0.0 }
+              dict set access_lengths "$key $name" [expr {max([dict get $access_lengths "$key $name"], $length)}]
             } else {
               set kind off-rule
               incr off_rule
@@ -172,8 +178,20 @@ puts $record ""
 puts $record "Trunk rule: [join $trunk_rules {, }], at least $least_width um wide and $least_spacing um apart on [join $trunk_layers { and }]."
 puts $record [format "Trunk nets: %d, with %s on the rule." [llength $trunks] \
   [join [lmap {name length} $totals { format "%.1f um on %s" $length $name }] " and "]]
-puts $record [format "Pin access at the default width, not listed: %d pieces, the longest %.3f um." $access $longest_access]
+puts $record [format "Pin access at the default width, not listed: %d pieces, the longest %.3f um, against an allowance of %.2f um." \
+  $access $longest_access $access_length]
+foreach key [lsort [dict keys $access_pieces]] {
+  lassign $key kind name
+  set where [expr {$kind eq "below" ? "via stacks into pins on $name, below the trunk layers" : "tapers at the default width on $name next to pins"}]
+  puts $record [format "  %s: %d pieces, the longest %.3f um." $where [dict get $access_pieces $key] [dict get $access_lengths $key]]
+}
+if {![llength [lsearch -all -index 0 [dict keys $access_pieces] below]]} {
+  puts $record "  Nothing of the trunks lies below [lindex $trunk_layers 0]."
+}
 puts $record [format "Off the rule: %d pieces." $off_rule]
+if {$off_rule == 0} {
+  puts $record "Below [lindex $trunk_layers 0] the trunks have only their ways into cell pins, none longer than the allowance."
+}
 puts $record ""
 puts $record [format "%-32s %-8s %-7s %6s %7s %9s  %s" net kind layer width spacing length "from (x y) to (x y), um"]
 foreach row $rows { puts $record $row }
