@@ -33,7 +33,7 @@ $(SUMS)/settings/%.txt: FORCE
 	@echo '$(SETTINGS_$*)' | cmp -s - $@ 2>/dev/null || echo '$(SETTINGS_$*)' > $@
 FORCE:
 
-.PHONY: all synth floorplan place cts route gds final-timing pictures reports early equivalence check-floorplan \
+.PHONY: all synth floorplan place cts route eco gds final-timing pictures reports early equivalence check-floorplan \
   check-floorplan-fails check-route check-route-fails clean function mutants ci signoff own-checks \
   derates clock-slew trunk-record tm2-spacing reset-outputs scan-shift \
   pictures-routed
@@ -52,7 +52,7 @@ $(NETLIST): $(call sum,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(L
 # Each stage reads the checkpoint before it and writes its own, as .odb and as DEF.
 # Every stage's wall time goes to logs/times.txt.
 stage = mkdir -p $(FLOW_DIR)/logs; start=$$SECONDS; \
-  $(SIGNOFF_ENV) SIGNOFF_MODE=func FLOW_DIR=$(FLOW_DIR) SDC=$(SDC_FLOW) RC_SETTINGS=$(RC_SETTINGS) \
+  $(SIGNOFF_ENV) SIGNOFF_MODE=func FLOW_DIR=$(FLOW_DIR) SDC=$(SDC_FLOW) RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) \
   $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
   echo "$(1) $$((SECONDS - start)) s" >> $(FLOW_DIR)/logs/times.txt
 SETTINGS_flow := $(PNR_RUN) $(LEFS) $(SLOW_LIBS) $(SIGNOFF_ENV) SIGNOFF_MODE=func
@@ -95,9 +95,17 @@ route: $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/8_route.odb: $(call sum,$(FLOW_DIR)/7_groute.odb flow/route.tcl flow/clock_nets.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS))
 	$(call stage,route)
 
+# ECO
+# Limits, setup and hold repaired on sign-off's extraction of the routed design, and only the
+# touched nets routed again
+eco: $(FLOW_DIR)/9_eco.odb
+$(FLOW_DIR)/9_eco.odb: $(call sum,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS))
+	$(call stage,eco)
+	@cat $(FLOW_DIR)/reports/eco.txt | sed -n '1,/^nets_rerouted/p'
+
 # FINAL VIEWS
 FINAL := $(FLOW_DIR)/final
-$(FINAL).odb: $(call sum,$(FLOW_DIR)/8_route.odb flow/final.tcl flow/clock_nets.tcl flow/settings.tcl $(PNR_HOOKS))
+$(FINAL).odb: $(call sum,$(FLOW_DIR)/9_eco.odb flow/final.tcl flow/clock_nets.tcl flow/settings.tcl $(PNR_HOOKS))
 	$(call stage,final)
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
@@ -107,7 +115,7 @@ timing = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SDC=$(4) LIBS="
   FLOW_DIR=$(FLOW_DIR) RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) \
   $(PNR_RUN) -log $(FLOW_DIR)/logs/timing_$(1)_$(2).log flow/timing.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/timing_$(1)_$(2).log; exit 1; }
 final-timing: $(FLOW_DIR)/reports/final_timing.txt
-$(FLOW_DIR)/reports/final_timing.txt: $(call sum,$(FINAL).odb flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS) $(TYPICAL_LIBS))
+$(FLOW_DIR)/reports/final_timing.txt: $(call sum,$(FINAL).odb flow/timing.tcl flow/extraction.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS) $(TYPICAL_LIBS))
 	$(call timing,func,$(SLOW_CORNER),slow,$(SDC_FUNC),$(SLOW_LIBS))
 	$(call timing,func,$(FAST_CORNER),fast,$(SDC_FUNC),$(FAST_LIBS))
 	$(call timing,func,$(TYPICAL_CORNER),typical,$(SDC_FUNC),$(TYPICAL_LIBS))

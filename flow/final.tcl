@@ -1,4 +1,4 @@
-read_db $env(FLOW_DIR)/8_route.odb
+read_db $env(FLOW_DIR)/9_eco.odb
 source [file dirname [info script]]/settings.tcl
 
 set reports $env(FLOW_DIR)/reports
@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHECKS
-# The router writes one 'violation type' entry per marker left at its end, and an empty file when
-# it is clean.
-set channel [open $reports/route_drc.rpt]
+# The router writes one 'violation type' entry per marker left at the end of the ECO's route, and
+# an empty file when it is clean.
+set channel [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file $reports/final_antenna.rpt]

@@ -38,7 +38,10 @@ set trunk_layers Metal4-Metal5      ;# clock nets that reach no register
 set pin_reach 3.78                  ;# um below Metal4 that counts as a way into a pin, one cell row
 # Metal2 carries most pin access and gives up the most capacity.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set hold_margin 0.1                 ;# ns kept at the fast corner, for the SRAM inputs above all
+# Hold is repaired to 0.1 ns on estimates, of which routing takes up to 0.07 ns, and the ECO restores
+# 0.05 ns on sign-off's extraction. See the plan for the reasons.
+set hold_margin 0.1                 ;# ns at both corners, ahead of routing
+set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL

@@ -1,0 +1,117 @@
+read_db $env(FLOW_DIR)/8_route.odb
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/extraction.tcl
+source [file dirname [info script]]/clock_nets.tcl
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $barred_cells
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+set reports $env(FLOW_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Worst slacks and limit violations on sign-off's parasitics
+proc eco_figures {spef} {
+  extract_signoff_parasitics $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  list setup_slow [worst_slack -max -corner slow] hold_fast [worst_slack -min -corner fast] \
+    hold_slow [worst_slack -min -corner slow] slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]
+}
+
+# BEFORE
+set before [eco_figures $reports/eco_before.spef]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# REPAIR
+# Limits, then setup at the slow corner and hold at both, against the margin that the flow keeps.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# CHANGES
+set added {}
+set resized {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set present $name 1
+  if {[string match sg13g2_fill_* $master]} continue
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized $inst
+  }
+}
+set removed 0
+dict for {name master} $masters {
+  if {![string match sg13g2_fill_* $master] && ![dict exists $present $name]} { incr removed }
+}
+set changed [dict create]
+foreach inst [concat $added $resized] { dict set changed [$inst getName] $inst }
+
+# PLACEMENT
+# Only new and resized cells may move, so the wires of all others stay sound.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# ROUTING
+# The nets of changed cells lose their wires and are routed again. A removed cell's nets already
+# lack a pin, which the router mends.
+set touched [dict create]
+foreach inst [dict values $changed] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+
+# AFTER
+set after [eco_figures $reports/eco_after.spef]
+set report [open $reports/eco.txt w]
+puts $report "ECO on the routed design, on sign-off's extraction, setup at slow, hold at fast and slow"
+puts $report [format "hold margin %.3f ns" $eco_hold_margin]
+puts $report [format "%-12s %10s %10s" figure before after]
+foreach key {setup_slow hold_fast hold_slow} {
+  puts $report [format "%-12s %10.3f %10.3f" ${key}_ns [dict get $before $key] [dict get $after $key]]
+}
+foreach key {slew capacitance} {
+  puts $report [format "%-12s %10d %10d" ${key}_violations [dict get $before $key] [dict get $after $key]]
+}
+puts $report "cells_added [llength $added]"
+puts $report "cells_resized [llength $resized]"
+puts $report "cells_removed $removed"
+puts $report "nets_rerouted [dict size $touched]"
+puts $report "antenna_violations $antennas"
+if {![dict size $changed] && $removed == 0} { puts $report "no change: every figure was met before the ECO" }
+foreach inst $added { puts $report "added [$inst getName] [[$inst getMaster] getName]" }
+foreach inst $resized {
+  puts $report "resized [$inst getName] [dict get $masters [$inst getName]] -> [[$inst getMaster] getName]"
+}
+close $report
+
+write_db $env(FLOW_DIR)/9_eco.odb
+write_def $env(FLOW_DIR)/9_eco.def
