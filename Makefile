@@ -141,7 +141,7 @@ $(FLOW_DIR)/reports/timing.txt: $(call sum,$(PLACED).odb flow/reports.tcl flow/s
 	$(call stage,reports)
 	@grep -h "^wns\|^tns\|^utilization" $(FLOW_DIR)/reports/summary.txt
 
-draw = mkdir -p $(2); QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_DIR=$(2) openroad -exit -no_init -no_splash -threads $(THREADS) \
+draw = mkdir -p $(2); $(3) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_DIR=$(2) openroad -exit -no_init -no_splash -threads $(THREADS) \
   -log $(2)/pictures.log flow/pictures.tcl > /dev/null || { tail -30 $(2)/pictures.log; exit 1; }
 pictures: $(FLOW_DIR)/pictures/placed.png
 $(FLOW_DIR)/pictures/placed.png: $(call sum,$(PLACED).def flow/pictures.tcl)
@@ -150,7 +150,7 @@ $(FLOW_DIR)/pictures/placed.png: $(call sum,$(PLACED).def flow/pictures.tcl)
 
 pictures-routed: $(FLOW_DIR)/pictures/routed/placed.png
 $(FLOW_DIR)/pictures/routed/placed.png: $(call sum,$(FINAL).def flow/pictures.tcl)
-	$(call draw,$(FINAL).def,$(FLOW_DIR)/pictures/routed)
+	$(call draw,$(FINAL).def,$(FLOW_DIR)/pictures/routed,PICTURE_WIRES=1)
 	@test -s $@
 
 # CHECKS
@@ -259,8 +259,9 @@ scan-shift: $(FINAL).v
 	printf '%s\n' $(SIM_MODELS) $(FINAL).v $(OWN_DIR)/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh scan_shift_tb $(OWN_DIR)/scan/files.f $(OWN_DIR)/scan/sim.log
 
+# SIGNOFF_FLAGS takes --record or --release.
 signoff: synth gds final-timing
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k own-checks
 
 clean:

@@ -28,6 +28,18 @@ proc draw_pictures {} {
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1
   save_image -resolution $resolution $out/congestion.png
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
+
+  # WIRES
+  # Signal and clock wires over the cells, without the power grid, and a small copy for the README.
+  if {[info exists ::env(PICTURE_WIRES)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    save_image -resolution $resolution $out/wires.png
+    save_image -resolution [expr {$resolution * 2.5}] $out/wires_small.png
+  }
 }
 
 gui::show draw_pictures false
