@@ -67,7 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall",
+      "+test=stall +row_end_stall=1",
       "+test=config,sweep +seed=2",
       "+test=overlap,retire +backpressure=1 +seed=3",
       "+test=flush,encoder,corners +backpressure=1 +seed=4",

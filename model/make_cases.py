@@ -242,13 +242,15 @@ def case_workload(lanes):
 def case_stall(lanes):
     case = Case("stall", [
         "gs_ready is low from the start, while the rows advance by 8 per beam. The FIFO fills with",
-        "rows 0 to 15, so the results for rows 151 and 159 are dropped. ready 0 is given while the",
-        "FIFO is empty, and beams are spaced so that each retirement ends before the next result.",
+        "rows 0 to 15, so the results for rows 151, 159 and 167 are dropped. ready 0 is given while",
+        "the FIFO is empty, and beams are spaced so that each retirement ends before the next result.",
     ], lanes, seed=2)
     trigger = workload_trigger(case)
     case.setup()
     case.ready(0)
-    rows = list(range(0, 129, 8)) + [136, 143, 151, 159, 140, 16, 10]
+    # The high drops are kept odd in number, so that a counter bit that flips
+    # on every increment cannot cancel out by the final read.
+    rows = list(range(0, 129, 8)) + [136, 143, 151, 159, 167, 140, 16, 10]
     row = 0
     for position, target in enumerate(rows):
         if target != row:
@@ -261,11 +263,11 @@ def case_stall(lanes):
     case.ready(1)
     case.flush()
     case.end()
-    case.check("two results above the band dropped", lambda m: registers(m)[ctm.HIGH_DROPS] == 2)
+    case.check("three results above the band dropped", lambda m: registers(m)[ctm.HIGH_DROPS] == 3)
     case.check("one result below the tail dropped", lambda m: registers(m)[ctm.LOW_DROPS] == 1)
-    case.check("rows 151 and 159 dropped as high",
-               lambda m: [b.state for b in beams_of(m, case, "row 151") + beams_of(m, case, "row 159")]
-               == ["high_drop", "high_drop"])
+    case.check("rows 151, 159 and 167 dropped as high",
+               lambda m: [b.state for label in ("row 151", "row 159", "row 167") for b in beams_of(m, case, label)]
+               == ["high_drop"] * 3)
     case.check("rows 0 to 143 stream in order",
                lambda m: [o[2] for o in sorted(m.outputs, key=lambda o: o[0]) if o[1] == "row"]
                == list(range(144)))

@@ -165,6 +165,7 @@ module virden_ctm_tb;
   real         period_ns = 7.692;
   int          axi_delay_max = 3;            // random valid and ready delays, in pclk cycles
   bit          backpressure = 1'b0;          // random gs_ready where the case holds it high
+  bit          row_end_stall = 1'b0;         // gs_ready low on word 30 of every row
   longint      edge_count = 0;               // clk rising edges so far
   longint      watchdog_cycles = 3_000_000;
 
@@ -987,12 +988,23 @@ module virden_ctm_tb;
 
   bit link_hold = 1'b0;             // holds a row on the link for the mid-row reset
   int stall_left = 0;
+  bit row_end_pending = 1'b0;       // word 29 of a row has just been taken
+
+  localparam int ROW_END_CYCLES = 3;
 
   // Back-pressure comes in bursts of 1 to 6 cycles, so that the skid buffer
   // at the link fills across row boundaries.
+  // A row-end stall holds word 30 for 3 cycles, so that the skid buffer
+  // takes word 31 and the first words of a queued next row behind it. It
+  // draws no random numbers.
   always @(negedge clk) begin
     if (backpressure && stall_left == 0 && random_below(8) == 0)
       stall_left = 1 + random_below(6);
+    if (row_end_pending) begin
+      if (stall_left < ROW_END_CYCLES)
+        stall_left = ROW_END_CYCLES;
+      row_end_pending = 1'b0;
+    end
     gs_ready = case_ready && !link_hold && stall_left == 0;
     if (stall_left > 0)
       stall_left--;
@@ -1184,6 +1196,7 @@ module virden_ctm_tb;
       row_cells[2 * row_words]     = gs_data[15:0];
       row_cells[2 * row_words + 1] = gs_data[31:16];
       row_words++;
+      row_end_pending = row_end_stall && row_words == 30;
       if (gs_last || row_words == 32) begin
         if (gs_last && row_words == 32) begin
           complete = '0;
@@ -2181,6 +2194,7 @@ module virden_ctm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("axi_delay=%d", axi_delay_max));
     void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("row_end_stall=%d", row_end_stall));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     random_state = 32'h2545_f491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
