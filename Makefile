@@ -299,3 +299,5 @@ check-route-fails: $(FLOW_DIR)/reports/final_timing.txt
 	@$(call expect_failure,$(call check_route,$(FLOW_DIR)/reports/route_summary.txt,$(FAULTS)/no_hold.txt),no_hold,no hold slack)
 	@$(call expect_failure,$(call check_route,$(FAULTS)/drc.txt,$<),drc,3 router DRC violations)
 	@$(call expect_failure,$(call check_route,$(FAULTS)/no_count.txt,$<),no_count,unparsed line)
+
+include flow/handoff.mk
