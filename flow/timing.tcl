@@ -30,15 +30,21 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# CLOCK SLEW
-# The highest slew at any pin of the clock network, and at the register clock pins alone.
+# CLOCK SLEW AND ARRIVAL
+# The highest slew at any pin of the clock network and at the register clock pins alone, and the
+# late arrival of each clock at its register and macro clock pins, with this corner's derates.
 set clock_slew 0.0
 set register_slew 0.0
+set arrivals [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {![get_property $pin is_clock]} continue
   set slew [get_property $pin slew_max]
   if {$slew > $clock_slew} { set clock_slew $slew }
-  if {[get_property $pin is_register_clock] && $slew > $register_slew} { set register_slew $slew }
+  if {![get_property $pin is_register_clock]} continue
+  if {$slew > $register_slew} { set register_slew $slew }
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_full_name $clock] [get_property $pin arrival_max_rise]
+  }
 }
 
 set summary [open $reports/timing_$name.txt w]
@@ -49,4 +55,10 @@ puts $summary [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
 dict for {kind count} $violators { puts $summary "${kind}_violations $count" }
 puts $summary [format "clock_slew_ns %.3f" $clock_slew]
 puts $summary [format "register_clock_slew_ns %.3f" $register_slew]
+dict for {clock values} $arrivals {
+  set values [lsort -real $values]
+  puts $summary [format "%s_arrival_min_ns %.3f" $clock [lindex $values 0]]
+  puts $summary [format "%s_arrival_mean_ns %.3f" $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  puts $summary [format "%s_arrival_max_ns %.3f" $clock [lindex $values end]]
+}
 close $summary
