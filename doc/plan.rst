@@ -263,7 +263,7 @@ The clock tree is built to these rules:
 - A driver has at most 8 sinks, the library's fanout limit.
 - Clock transition is at most 0.4 ns at every pin of the tree. The tree is built to meet it at the slow corner.
 
-A record of every trunk segment on Metal4 or Metal5 with its width and spacing is kept with the layout.
+A record of every trunk segment on Metal4 or Metal5 with its width and spacing is kept with the layout (runs/clock_trunks.txt). Below Metal4 a trunk may have only its ways into cell pins, each at most one row (3.78 um) long, so every trunk net is routed again from Metal4 up after the first detailed route.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``. Coarse gates are instantiated per lane group and per unit, and synthesis infers gates on enabled registers with the same cell.
 
@@ -325,3 +325,4 @@ Sign-off does not measure everything above. Our own scripts cover the rest:
 - Clock-net slew at every pin of the tree, at each corner and mode, on the final layout, and the end-of-life derate in each constraint file.
 - The trunk record and the TopMetal2 spacing.
 - A scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset.
+- The read-back of the hand-off views (LEF, Liberty at each corner, both netlists, SPEF at each corner and both modes' SDC), by ``make handoff``.

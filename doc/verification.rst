@@ -122,7 +122,7 @@ A run that hangs, with the watchdog lowered to 20,000 cycles    Watchdog
 Mutants
 -------
 
-In the mutants run of the closure work (sign-off run rNN), the draw of 30 mutants over all modules has 26 caught and one proved equivalent, which meets the bar of 26. The draw of 20 in control logic has 19 caught and two proved equivalent, against a bar of 14. Coverage in that run is 98.9 % of lines (1121 of 1133) and 96.1 % of branches (511 of 532). The sweep case caught the lane product bits, the counts case bit 13 of BEAM_COUNT, and the checkers' reset window, judged from the edge at which the domain is in reset, the lost reset of ``ev_valid``.
+In sign-off run r06, the draw of 30 mutants over all modules has 26 caught and one proved equivalent, which meets the bar of 26. The draw of 20 in control logic has 19 caught and two proved equivalent, against a bar of 14. Coverage in that run is 98.9 % of lines (1121 of 1133) and 96.1 % of branches (511 of 532). The sweep case caught the lane product bits, the counts case bit 13 of BEAM_COUNT, and the checkers' reset window, judged from the edge at which the domain is in reset, the lost reset of ``ev_valid``.
 
 Two mutants that survived run r05 are now caught by the stall run:
 

@@ -11,6 +11,7 @@ r02   c31a01e    64    placement +1.154    0         +1.031 (ideal) 0        n/a
 r03   85268d1    64    sign-off  +0.973    0         +0.023         0        0     1.70 mm2    64.7 %
 r04   2a683af    64    sign-off  +0.850    0         +0.044         0        0     1.71 mm2    64.9 %
 r05   92990a8    64    sign-off  +0.850    0         +0.044         0        0     1.71 mm2    64.9 %
+r06   ffa53b2    64    sign-off  +0.869    0         +0.088         0        0     1.72 mm2    65.0 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -20,3 +21,4 @@ Records:
 - r03_back_end_first_route.rst: outline at RTL freeze, scan stitching, clock tree, first route and first sign-off run.
 - r04_sign_off_fixes.rst: tie nets, clock leaves, scan ports, trunk layers, and the second sign-off run.
 - r05_signoff_pass.rst: the whole sign-off after the testbench work (SIGNOFF PASS) and the own scripts.
+- r06_closure.rst: trunk reroute, ECO stage, hand-off views and the closing sign-off from a fresh clone (SIGNOFF PASS, every own script passing).

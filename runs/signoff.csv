@@ -1,17 +1,17 @@
 name,figure,value
 virden_ctm,bench_beam_cycles,768
 virden_ctm,bench_event_latency_cycles,5
-virden_ctm,cell_area_um2,1.71012e+06
+virden_ctm,cell_area_um2,1.71529e+06
 virden_ctm,core_area_um2,3.97493e+06
 virden_ctm,die_area_um2,4.15458e+06
 virden_ctm,excepted_endpoints,5494
 virden_ctm,exceptions,14
-virden_ctm,hold_slack_ns,0.04427
+virden_ctm,hold_slack_ns,0.087991
 virden_ctm,max_delays_ns,7.692
 virden_ctm,multicycles,3
 virden_ctm,period_ns,7.692
-virden_ctm,power_mw,118.237
-virden_ctm,setup_slack_ns,0.850306
+virden_ctm,power_mw,118.399
+virden_ctm,setup_slack_ns,0.868498
 virden_ctm,synth_cells,98230
 virden_ctm,timed_endpoints,50545
-virden_ctm,wire_length_um,5.68588e+06
+virden_ctm,wire_length_um,5.69434e+06
