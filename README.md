@@ -2,31 +2,32 @@
 
 VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspection ASIC. It takes beamformed A-scans on its west edge, finds the interface echo of each beam, captures three backwall echoes, measures their spacing by cross-correlation over 192 lags in an array of 64 lanes, and keeps the smallest thickness per cell of a rolling grid of 128 encoder rows by 64 beams. Completed rows stream out on the east edge. It is one flat block, `virden_ctm`, on IHP SG13G2 at 130 MHz, with 12 SRAM macros.
 
-![Routed layout](runs/pictures/r04_routed_small.png)
+![Routed layout](runs/pictures/r06_routed_wires_small.png)
 
-The picture shows the cells and macros of the routed block of runs r04 and r05, without its wires. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band.
+The picture shows the routed block of run r06 with its signal and clock wires, without the power grid. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band.
 
 ## Targets and results
 
-Figures come from the whole sign-off run r05 (`make signoff` at commit 92990a8, which ended **SIGNOFF PASS**) and its testbench runs. The design is **not signed off**, because one of the project's own scripts, the clock trunk record, still fails on two pin-access pieces (see Open items).
+Figures come from the closing run r06: `make signoff` on a fresh clone of commit ffa53b2 ended **SIGNOFF PASS**, and every one of the project's own scripts passed. The block is **signed off** at the derated slow corner and at the fast corner in both modes.
 
-| Target | Requirement | Measured | State |
+| Target | Requirement | Measured (r06) | State |
 |---|---|---|---|
-| clk, slow corner with the 7 % end-of-life derate | 7.692 ns | setup WNS +0.850 ns, TNS 0 (func); +1.740 ns (shift) | met |
-| Hold, slow and fast corner | >= 0 | +0.154 ns slow, +0.044 ns fast | met |
+| clk, slow corner with the 7 % end-of-life derate | 7.692 ns | setup WNS +0.869 ns, TNS 0 (func); +1.732 ns (shift) | met |
+| Hold, slow and fast corner | >= 0 | +0.261 ns slow, +0.088 ns fast | met |
 | Beam throughput | 2 x P x (64 + LANES) = 768 cycles at 64 lanes | 768 cycles, no beam dropped | met |
 | Gate event latency | <= 6 cycles | 5 cycles | met |
-| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,239 placed and routed (r05), 12 SRAMs | met |
-| Outline | rectangle 2:1, long axis west-east, under 7 mm2 | 2882.56 x 1441.28 um, 4.155 mm2 | met, frozen |
-| Utilization on the floorplan | 62 % | 62.0 % (64.9 % routed) | met |
-| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.258 ns worst at slow | met |
+| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,861 placed and routed, 12 SRAMs | met |
+| Outline | rectangle 2:1, long axis west-east | 2882.56 x 1441.28 um, 4.155 mm2 | met, frozen |
+| Utilization on the floorplan | 62 % | 62.0 % (65.0 % routed) | met |
+| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.264 ns worst at slow | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, TopMetal1 and TopMetal2 power only | met |
-| Static IR drop | 2 % per rail | 0.14 % | met |
-| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets at the rule, 2 with a 3.84 um pin-access piece on Metal3 | open |
+| Static IR drop | 2 % per rail | 0.130 % VDD, 0.141 % VSS | met |
+| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets, 0 pieces off the rule, below Metal4 only pin access up to 0.46 um (runs/clock_trunks.txt) | met |
 | DRC, LVS, antennas | clean | 0, pass, 0 | met |
-| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 17 of 20 mutants caught | met |
+| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 19 of 20 mutants caught | met |
+| Power at the sustained workload | reported | 118.4 mW at the typical corner (estimate, zero-delay activity) | reported |
 
-Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The locked limits hold the beam figure to 768 cycles, 2 x 3 x (64 + 64) at the 64 lanes, and the die area to the frozen outline.
+Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The kit's extra DRC rules and its density rules are not run, as the sign-off configuration states for a die of this size.
 
 ## RTL freeze
 
@@ -34,11 +35,11 @@ The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-ma
 
 ## Open items
 
-`signoff/pending` lists what is not met, each with its figure:
+`signoff/pending` is empty. What remains is listed here and in the documents:
 
-- `clock_trunks`: two trunk nets reach a buffer pin through a 3.84 um piece on Metal3, 0.06 um past the one-row allowance for pin access in the trunk record.
-
-The hand-off LEF, Liberty and SPEF views are not yet written by make. The GDS, the routed netlist, the final DEF and the SDC files are.
+- Five mutants survive, four in the draw over all modules and one in control logic. doc/verification.rst (Mutants) argues for each why no port can show it under the interface specification.
+- The hand-off SPEF comes from the layout tool's extractor and reads about 46 ps of setup slower than sign-off's extraction (doc/integration.rst, Hand-off views).
+- The LVS netlist of the hand-off is not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
 
 ## Building and testing
 
@@ -47,9 +48,10 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off in both modes, then the project's own scripts |
+| `make signoff` | rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make` | synthesis to routing, reports, pictures, floorplan and route checks, early sign-off, equivalence |
+| `make handoff`, `make handoff-fails` | the hand-off views in `build/handoff/` with their read-back, and the read-back failing on damaged views |
 | `make check-floorplan-fails`, `make check-route-fails` | plant faults and show the checks failing on each |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
