@@ -32,6 +32,8 @@ The ECO stage's report (reports/eco.txt)::
 
 The 622 cells are delay cells on hold paths, most of them into the SRAM control pins. Asked for a margin of 0.1 ns, the same stage added 1,403 cells and reached 0.122 ns, in a trial on a copy of the build folder. We keep 0.05 ns, for the reasons in doc/plan.rst (Hold margin).
 
+The ECO repairs in one session with the slow and fast corners loaded together, so that hold repair at the fast corner sees setup at the slow one and cannot break it. A session with several corners mixes the latencies of generated or divided clocks, and this block has none. The judgement of each corner comes from sessions with that corner alone, and they agree with the ECO's figures: hold at the fast corner reads +0.092 ns in the ECO's session, +0.106 ns in the flow's final timing and +0.088 ns in sign-off's.
+
 ========================================== ==================== ====================
 Figure                                     r05                  r06
 ========================================== ==================== ====================
