@@ -8,7 +8,7 @@ The picture shows the routed block of run r06 with its signal and clock wires, w
 
 ## Targets and results
 
-Figures come from the closing run r06: `make signoff` on a fresh clone of commit ffa53b2 ended **SIGNOFF PASS**, and every one of the project's own scripts passed. The block is **signed off** at the derated slow corner and at the fast corner in both modes.
+This is **release 1.0**, built from commit b612f1d. A fresh clone of that commit ran `make signoff SIGNOFF_FLAGS=--release` and `make handoff` in about 20 minutes (run r07): the sign-off command ended **SIGNOFF PASS** at the release bars, every one of the project's own scripts passed, and every hand-off view was read back. The block is **signed off** at the derated slow corner and at the fast corner in both modes. The figures below come from the closing run r06 (commit ffa53b2), whose layout r07 rebuilt byte for byte.
 
 | Target | Requirement | Measured (r06) | State |
 |---|---|---|---|
@@ -40,6 +40,10 @@ The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-ma
 - Five mutants survive, four in the draw over all modules and one in control logic. doc/verification.rst (Mutants) argues for each why no port can show it under the interface specification.
 - The hand-off SPEF comes from the layout tool's extractor and reads about 46 ps of setup slower than sign-off's extraction (doc/integration.rst, Hand-off views).
 - The LVS netlist of the hand-off is not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
+
+## Hand-off
+
+`make handoff` builds the views that chip integration needs into `build/handoff/`, from the signed-off layout, and reads each one back: the final GDS, a LEF abstract, Liberty at the slow (derated), typical and fast corners, the routed netlist without fill and one with supply connections, SPEF at each corner and each mode's SDC. doc/integration.rst gives the pins, supply straps, clocks, budgets, scan chains, power and corners that go with them. No view is committed.
 
 ## Building and testing
 
