@@ -38,7 +38,7 @@ The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-ma
 `signoff/pending` is empty. What remains is listed here and in the documents:
 
 - Five mutants survive, four in the draw over all modules and one in control logic. doc/verification.rst (Mutants) argues for each why no port can show it under the interface specification.
-- The hand-off SPEF comes from the layout tool's extractor and reads about 46 ps of setup slower than sign-off's extraction (doc/integration.rst, Hand-off views).
+- The hand-off SPEF comes from the layout tool's extractor and reads 70 ps of setup and 31 ps of hold slower than sign-off's extraction at the slow corner (doc/integration.rst, Hand-off views).
 - The LVS netlist of the hand-off is not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
 
 ## Hand-off
