@@ -48,7 +48,7 @@ Addresses are byte offsets. Bits 1:0 of an address are ignored. An address that 
 ====== ==================== ====== ============ ==========================================
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ==========================================
-0x000  ID                   RO     0x5643_01LL  31:16 0x5643, 15:8 version 1, 7:0 lane count
+0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV, 7:0 lane count
 0x004  CTRL                 RW     0            0 ENABLE, 1 FLUSH (write 1, reads FLUSH_BUSY)
 0x008  STATUS               RO/W1C 0            see below
 0x00C  COUNT_CLEAR          WO     0            write 1 clears: 0 BEAM_COUNT, 1 BEAM_DROPS, 2 LOW_DROPS, 3 HIGH_DROPS
@@ -121,7 +121,16 @@ Fit
   With a = c[m* - 1], b = c[m*] and c = c[m* + 1], let num = a - c and den = 2 (a - 2b + c). The offset in 1/256 of a sample is delta = 0 when den = 0, and otherwise delta = s x min(128, floor(256 abs(num) / abs(den))), where s is -1 when num and den have opposite signs and +1 otherwise.
 
 Spacing and thickness
-  The spacing in 1/256 of a sample is P_n = 256 (D_n - TEMPLATE_OFFSET + m*) + delta. When both correlations pass quality, P = floor((P_1 + P_2) / 2). When one passes, P is that one's. When neither passes, the beam makes no grid update. The thickness is clamp(floor(P x VELOCITY_SCALE / 65536), 0, 0xFFFE). The value 0xFFFF is never a reading, because it marks an empty cell.
+  The spacing in 1/256 of a sample is P_n = 256 (D_n - TEMPLATE_OFFSET + m*) + delta. When both correlations pass quality, P = floor((P_1 + P_2) / 2). When one passes, P is that one's. When neither passes, the beam makes no grid update. The thickness depends on the release, as the table below gives. The value 0xFFFF is never a reading, because it marks an empty cell, so a result that would be 0xFFFF or more reads 0xFFFE.
+
+  ======= =========== =================================================================================
+  Release ID          Thickness
+  ======= =========== =================================================================================
+  1.0     0x5643_01LL clamp(floor(P x VELOCITY_SCALE / 65536), 0, 0xFFFE), truncated
+  1.1     0x5643_02LL clamp(floor((P x VELOCITY_SCALE + 32768) / 65536), 0, 0xFFFE), rounded to nearest
+  ======= =========== =================================================================================
+
+  Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down.
 
 A beam takes 2 x P x (64 + LANES) cycles in the correlator, where P = ceil(192 / LANES). The lane count is given in the ID register. With back-to-back beams of that many samples, at one sample per cycle, window 3 ending on the last sample and window 1 opening at least 16 samples after ``bf_first``, no beam is dropped. In general a beam is not dropped for lack of a set when G_3 + 256 - G_1 + 16 is no more than the beam interval.
 
