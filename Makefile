@@ -216,18 +216,23 @@ ci:
 # The whole run reads both modes from the configuration. The project's own sign-off scripts are
 # the targets in OWN_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_DIR := build/own
+OWN_DIR ?= build/own
 OWN_CHECKS := derates clock-slew trunk-record tm2-spacing reset-outputs scan-shift
 own-checks: $(OWN_CHECKS)
 
+# The scripts judge release 1.0's final layout unless a make call names another one.
+OWN_FINAL ?= $(FINAL)
+OWN_RTL ?= $(RTL_FILES)
+TRUNK_RECORD ?= runs/clock_trunks.txt
+
 # The end-of-life derate in every constraint file
-derates: $(FINAL).v
-	NETLIST=$(FINAL).v SDC_DIR=constraints $(PNR_RUN) scripts/check_derates.tcl
+derates: $(OWN_FINAL).v
+	NETLIST=$(OWN_FINAL).v SDC_DIR=constraints $(PNR_RUN) scripts/check_derates.tcl
 
 # Clock slew at every pin of the clock network, each mode at each corner, on sign-off's parasitics
-slew = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) LIBS="$(4)" DEF=$(FINAL).def SDC=$(5) \
+slew = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) LIBS="$(4)" DEF=$(OWN_FINAL).def SDC=$(5) \
   SPEF_DIR=$(SIGNOFF_OUT)/parasitics RC_SETTINGS=$(RC_SETTINGS) $(PNR_RUN) scripts/check_clock_slew.tcl
-clock-slew: $(FINAL).def
+clock-slew: $(OWN_FINAL).def
 	$(call slew,func,$(SLOW_CORNER),slow,$(SLOW_LIBS),$(SDC_FUNC))
 	$(call slew,func,$(TYPICAL_CORNER),typical,$(TYPICAL_LIBS),$(SDC_FUNC))
 	$(call slew,func,$(FAST_CORNER),fast,$(FAST_LIBS),$(SDC_FUNC))
@@ -236,12 +241,12 @@ clock-slew: $(FINAL).def
 	$(call slew,shift,$(FAST_CORNER),fast,$(FAST_LIBS),$(SDC_SHIFT))
 
 # The record of clock trunk segments, a deliverable committed as generated
-trunk-record: $(FINAL).def
-	DEF=$(FINAL).def RECORD=runs/clock_trunks.txt $(PNR_RUN) scripts/clock_trunks.tcl
+trunk-record: $(OWN_FINAL).def
+	DEF=$(OWN_FINAL).def RECORD=$(TRUNK_RECORD) $(PNR_RUN) scripts/clock_trunks.tcl
 
 # TopMetal2 spacing in the power straps and rings (TM2.bR)
-tm2-spacing: $(FINAL).def
-	python3 scripts/check_tm2_spacing.py $(FINAL).def
+tm2-spacing: $(OWN_FINAL).def
+	python3 scripts/check_tm2_spacing.py $(OWN_FINAL).def
 
 # Four-state simulation: no control output unknown after reset
 SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -249,14 +254,14 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
   $(foreach memory,$(MEMORIES),$(call kit_view,verilog/$(memory).v)) $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 reset-outputs:
 	mkdir -p $(OWN_DIR)/reset
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) scripts/reset_outputs_tb.sv > $(OWN_DIR)/reset/files.f
+	printf '%s\n' $(SIM_MODELS) $(OWN_RTL) scripts/reset_outputs_tb.sv > $(OWN_DIR)/reset/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh reset_outputs_tb $(OWN_DIR)/reset/files.f $(OWN_DIR)/reset/sim.log
 
 # Scan shift through every chain of the routed netlist
-scan-shift: $(FINAL).v
+scan-shift: $(OWN_FINAL).v
 	mkdir -p $(OWN_DIR)/scan
 	python3 scripts/scan_shift_bench.py $(FLOW_DIR)/scan_chains.txt $(OWN_DIR)/scan/scan_shift_tb.sv
-	printf '%s\n' $(SIM_MODELS) $(FINAL).v $(OWN_DIR)/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
+	printf '%s\n' $(SIM_MODELS) $(OWN_FINAL).v $(OWN_DIR)/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh scan_shift_tb $(OWN_DIR)/scan/files.f $(OWN_DIR)/scan/sim.log
 
 # SIGNOFF_FLAGS takes --record or --release.
@@ -301,3 +306,4 @@ check-route-fails: $(FLOW_DIR)/reports/final_timing.txt
 	@$(call expect_failure,$(call check_route,$(FAULTS)/no_count.txt,$<),no_count,unparsed line)
 
 include flow/handoff.mk
+include eco/eco1.mk
