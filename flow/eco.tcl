@@ -33,7 +33,11 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
+# Hold repair also pads ends that already meet the margin narrowly, so it runs only where an end
+# is below the margin at either corner.
+if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # CHANGES
 set added {}
