@@ -10,14 +10,17 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(cor
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_lvs.v
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
-SETTINGS_handoff := $(PNR_RUN) $(TOP) $(HANDOFF_CORNERS) $(LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+
+# Sign-off extracts in OpenROAD, and the hand-off does the same.
+EXTRACT_RUN := openroad -exit -no_init -no_splash -threads $(THREADS)
+SETTINGS_handoff := $(PNR_RUN) $(EXTRACT_RUN) $(TOP) $(HANDOFF_CORNERS) $(LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
 
 .PHONY: handoff handoff-fails
 handoff: $(HANDOFF_DIR)/check.txt
 
 # Each view is written in a session of its own, whose log stays in work/logs.
 handoff_run = mkdir -p $(HANDOFF_WORK)/logs; \
-  $(2) $(PNR_RUN) -log $(HANDOFF_WORK)/logs/$(1).log flow/handoff_$(3).tcl > /dev/null \
+  $(2) $(or $(4),$(PNR_RUN)) -log $(HANDOFF_WORK)/logs/$(1).log flow/handoff_$(3).tcl > /dev/null \
   || { tail -30 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }
 
 # LAYOUT
@@ -30,12 +33,14 @@ $(HANDOFF_LEF): $(call sum,$(FINAL).odb flow/handoff_lef.tcl) $(SUMS)/settings/h
 	$(call handoff_run,lef,DESIGN_DB=$(FINAL).odb LEF_OUT=$@,lef)
 
 # PARASITICS
-# One extraction with the kit's rules and the technology LEF's cut resistances, written at each
-# corner.
-$(HANDOFF_SPEFS) &: $(call sum,$(FINAL).odb flow/handoff_parasitics.tcl flow/extraction.tcl $(TECH_LEF) $(RC_RULES)) $(SUMS)/settings/handoff.txt
-	$(call handoff_run,parasitics,DESIGN_DB=$(FINAL).odb RC_RULES=$(RC_RULES) TOP=$(TOP) \
+# Sign-off's extraction of the final DEF, with the kit's rules and the technology LEF's cut
+# resistances, written at each corner. The router's own extractor gave 3 % more wire capacitance on
+# the same layout, which cost 70 ps of setup slack at the slow corner.
+$(HANDOFF_SPEFS) &: $(call sum,$(FINAL).def flow/handoff_parasitics.tcl flow/extraction.tcl $(LEFS) $(RC_RULES)) \
+  $(SUMS)/settings/handoff.txt
+	$(call handoff_run,parasitics,DESIGN_DEF=$(FINAL).def RC_RULES=$(RC_RULES) TOP=$(TOP) \
 	  WORK_DIR=$(HANDOFF_WORK) SPEF_DIR=$(HANDOFF_DIR) \
-	  CORNERS="$(SLOW_CORNER) slow $(TYPICAL_CORNER) typical $(FAST_CORNER) fast",parasitics)
+	  CORNERS="$(SLOW_CORNER) slow $(TYPICAL_CORNER) typical $(FAST_CORNER) fast",parasitics,$(EXTRACT_RUN))
 
 # TIMING MODELS
 # The models are written from a copy of the functional constraints without the input driving cell,

@@ -1,4 +1,5 @@
-read_db $env(DESIGN_DB)
+foreach lef $env(LEFS) { read_lef $lef }
+read_def $env(DESIGN_DEF)
 
 # EXTRACTION
 source [file dirname [info script]]/extraction.tcl
