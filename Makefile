@@ -200,8 +200,10 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # CI
-# Each step's wall time goes to logs/ci_times.txt.
-CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence
+# Release 1.0's steps, then ECO 1.1's on the layout that they built. Each step's wall time goes to
+# logs/ci_times.txt.
+CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence \
+  eco1-function eco1-mutants eco1-layout eco1-timing eco1-check-route eco1-equivalence
 ci:
 	mkdir -p $(FLOW_DIR)/logs
 	: > $(FLOW_DIR)/logs/ci_times.txt

@@ -53,7 +53,7 @@ eco1_stage = mkdir -p $(ECO1_FLOW)/logs; start=$$SECONDS; \
   $(PNR_RUN) -log $(ECO1_FLOW)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(ECO1_FLOW)/logs/$(1).log; exit 1; }; \
   echo "$(1) $$((SECONDS - start)) s" >> $(ECO1_FLOW)/logs/times.txt
 
-.PHONY: eco1-layout eco1-timing eco1-gds eco1-equivalence eco1-report
+.PHONY: eco1-layout eco1-timing eco1-gds eco1-equivalence eco1-report eco1-pictures
 
 $(ECO1_CONES): $(ECO1_NETLIST) $(call sum,eco/eco1/registers.txt flow/eco_cones.py)
 	mkdir -p $(@D)
@@ -74,6 +74,21 @@ eco1-layout: $(ECO1_FINAL).odb
 $(ECO1_FINAL).odb: $(call sum,$(ECO1_FLOW)/9_eco.odb flow/final.tcl flow/clock_nets.tcl flow/settings.tcl $(PNR_HOOKS))
 	$(call eco1_stage,final)
 $(ECO1_FINAL).def $(ECO1_FINAL).v: $(ECO1_FINAL).odb ;
+
+# REPORT AND PICTURE
+# The ECO's figures and counts from its stage reports, and its new cells and changed registers
+# drawn on the layout
+eco1-report: $(ECO1_FLOW)/reports/eco1.txt
+$(ECO1_FLOW)/reports/eco1.txt: $(ECO1_FINAL).def $(call sum,flow/eco_report.py)
+	python3 flow/eco_report.py $(ECO1_FLOW)/reports/eco1_release.txt $(ECO1_FLOW)/reports/eco1_patch.txt \
+	  $(ECO1_FLOW)/reports/eco.txt $(ECO1_FINAL).def $(ECO1_CONES) $@.part $(ECO1_FLOW)/reports/eco1_changed.txt
+	mv $@.part $@
+	@cat $@
+
+eco1-pictures: $(ECO1_FLOW)/pictures/changed.png
+$(ECO1_FLOW)/pictures/changed.png: $(ECO1_FLOW)/reports/eco1.txt $(call sum,flow/pictures.tcl)
+	$(call draw,$(ECO1_FINAL).def,$(ECO1_FLOW)/pictures,PICTURE_CHANGED=$(ECO1_FLOW)/reports/eco1_changed.txt)
+	@test -s $@
 
 # TIMING
 eco1_timing = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SDC=$(4) LIBS="$(5)" DESIGN_DB=$(ECO1_FINAL).odb \
@@ -110,13 +125,26 @@ $(ECO1_FLOW)/checks/equivalence.txt: $(ECO1_NETLIST) $(call sum,$(ECO1_FINAL).v 
 	  $(EQUIV_RUN) | tee $@.part
 	mv $@.part $@
 
+# CHECKS
+# The function checks of the patched copy, and the route check of the ECO's layout against the
+# pending list, as release 1.0's are run
+.PHONY: eco1-function eco1-mutants eco1-check-route
+eco1-function: $(ECO1_SRC)/design.json
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
+
+eco1-mutants: $(ECO1_SRC)/design.json
+	signoff run signoff/$(TOP)_eco1.toml --only coverage,mutants --out build/signoff/eco1_mutants -j $(THREADS)
+
+eco1-check-route: $(ECO1_FLOW)/reports/final_timing.txt
+	tclsh flow/check_route.tcl $(TOP)_eco1 $(ECO1_FLOW)/reports/route_summary.txt $< signoff/pending
+
 # SIGN-OFF
 # Release 1.0 is rebuilt first, because the ECO starts from its final database. The own scripts
 # then judge the ECO's layout and patched RTL, in folders of their own.
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 .PHONY: signoff-eco1 eco1-own-checks handoff-eco1
 
-signoff-eco1: synth gds final-timing eco1-layout eco1-timing eco1-gds eco1-equivalence
+signoff-eco1: synth gds final-timing eco1-layout eco1-report eco1-timing eco1-gds eco1-equivalence
 	signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco1-own-checks
 	$(MAKE) --no-print-directory handoff-eco1
