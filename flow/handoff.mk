@@ -1,5 +1,7 @@
 # HAND-OFF
-# The chip's views of the block, written from the final layout and read back.
+# The chip's views of the block, written from a final layout and read back. HANDOFF_FROM names the
+# layout's .odb, .def and .gds without their suffix, release 1.0's by default.
+HANDOFF_FROM ?= $(FINAL)
 HANDOFF_DIR ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
@@ -24,21 +26,21 @@ handoff_run = mkdir -p $(HANDOFF_WORK)/logs; \
   || { tail -30 $(HANDOFF_WORK)/logs/$(1).log; exit 1; }
 
 # LAYOUT
-$(HANDOFF_GDS): $(call sum,$(FINAL).gds)
+$(HANDOFF_GDS): $(call sum,$(HANDOFF_FROM).gds)
 	mkdir -p $(@D)
-	cp $(FINAL).gds $@.part
+	cp $(HANDOFF_FROM).gds $@.part
 	mv $@.part $@
 
-$(HANDOFF_LEF): $(call sum,$(FINAL).odb flow/handoff_lef.tcl) $(SUMS)/settings/handoff.txt
-	$(call handoff_run,lef,DESIGN_DB=$(FINAL).odb LEF_OUT=$@,lef)
+$(HANDOFF_LEF): $(call sum,$(HANDOFF_FROM).odb flow/handoff_lef.tcl) $(SUMS)/settings/handoff.txt
+	$(call handoff_run,lef,DESIGN_DB=$(HANDOFF_FROM).odb LEF_OUT=$@,lef)
 
 # PARASITICS
 # Sign-off's extraction of the final DEF, with the kit's rules and the technology LEF's cut
 # resistances, written at each corner. The router's own extractor gave 3 % more wire capacitance on
 # the same layout, which cost 70 ps of setup slack at the slow corner.
-$(HANDOFF_SPEFS) &: $(call sum,$(FINAL).def flow/handoff_parasitics.tcl flow/extraction.tcl $(LEFS) $(RC_RULES)) \
+$(HANDOFF_SPEFS) &: $(call sum,$(HANDOFF_FROM).def flow/handoff_parasitics.tcl flow/extraction.tcl $(LEFS) $(RC_RULES)) \
   $(SUMS)/settings/handoff.txt
-	$(call handoff_run,parasitics,DESIGN_DEF=$(FINAL).def RC_RULES=$(RC_RULES) TOP=$(TOP) \
+	$(call handoff_run,parasitics,DESIGN_DEF=$(HANDOFF_FROM).def RC_RULES=$(RC_RULES) TOP=$(TOP) \
 	  WORK_DIR=$(HANDOFF_WORK) SPEF_DIR=$(HANDOFF_DIR) \
 	  CORNERS="$(SLOW_CORNER) slow $(TYPICAL_CORNER) typical $(FAST_CORNER) fast",parasitics,$(EXTRACT_RUN))
 
@@ -57,9 +59,9 @@ $(HANDOFF_MODEL_SDC): $(call sum,$(SDC_FUNC))
 # One corner a session. With several corners loaded, a model takes the slow corner's
 # clock-to-output at the fast one.
 handoff_liberty = $(call handoff_run,liberty_$(1),SIGNOFF_MODE=func SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) \
-  TOP=$(TOP) DESIGN_DB=$(FINAL).odb LIBS="$(3)" SDC=$(HANDOFF_MODEL_SDC) SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
+  TOP=$(TOP) DESIGN_DB=$(HANDOFF_FROM).odb LIBS="$(3)" SDC=$(HANDOFF_MODEL_SDC) SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
   LIBERTY_OUT=$(HANDOFF_DIR)/$(TOP)_$(1).lib,liberty)
-model_inputs = $(HANDOFF_DIR)/$(TOP)_$(1).spef $(HANDOFF_MODEL_SDC) $(call sum,$(FINAL).odb flow/handoff_liberty.tcl $(2)) \
+model_inputs = $(HANDOFF_DIR)/$(TOP)_$(1).spef $(HANDOFF_MODEL_SDC) $(call sum,$(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(2)) \
   $(SUMS)/settings/handoff.txt
 
 $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).lib: $(call model_inputs,$(SLOW_CORNER),$(SLOW_LIBS))
@@ -72,8 +74,8 @@ $(HANDOFF_DIR)/$(TOP)_$(FAST_CORNER).lib: $(call model_inputs,$(FAST_CORNER),$(F
 	$(call handoff_liberty,$(FAST_CORNER),fast,$(FAST_LIBS))
 
 # NETLISTS
-$(HANDOFF_NETLISTS) &: $(call sum,$(FINAL).odb flow/handoff_netlist.tcl flow/settings.tcl $(PNR_HOOKS)) $(SUMS)/settings/handoff.txt
-	$(call handoff_run,netlist,DESIGN_DB=$(FINAL).odb NETLIST_OUT=$(HANDOFF_DIR)/$(TOP).v \
+$(HANDOFF_NETLISTS) &: $(call sum,$(HANDOFF_FROM).odb flow/handoff_netlist.tcl flow/settings.tcl $(PNR_HOOKS)) $(SUMS)/settings/handoff.txt
+	$(call handoff_run,netlist,DESIGN_DB=$(HANDOFF_FROM).odb NETLIST_OUT=$(HANDOFF_DIR)/$(TOP).v \
 	  LVS_NETLIST_OUT=$(HANDOFF_DIR)/$(TOP)_lvs.v,netlist)
 
 # CONSTRAINTS
@@ -81,14 +83,14 @@ $(HANDOFF_NETLISTS) &: $(call sum,$(FINAL).odb flow/handoff_netlist.tcl flow/set
 # neither the sign-off SDC procedures nor the environment, names its objects as the routed
 # netlist does and carries the slow corner's derates.
 handoff_sdc = $(call handoff_run,sdc_$(1),SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(SLOW_CORNER) SIGNOFF_ROLE=slow \
-  DESIGN_DB=$(FINAL).odb LIBS="$(SLOW_LIBS)" SDC=$(2) SPEF=$(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef \
+  DESIGN_DB=$(HANDOFF_FROM).odb LIBS="$(SLOW_LIBS)" SDC=$(2) SPEF=$(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef \
   SDC_OUT=$(HANDOFF_DIR)/$(TOP)_$(1).sdc,sdc)
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef $(call sum,$(FINAL).odb flow/handoff_sdc.tcl $(SDC_FUNC)) \
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef $(call sum,$(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(SDC_FUNC)) \
   $(SUMS)/settings/handoff.txt
 	$(call handoff_sdc,func,$(SDC_FUNC))
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef $(call sum,$(FINAL).odb flow/handoff_sdc.tcl $(SDC_SHIFT)) \
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef $(call sum,$(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(SDC_SHIFT)) \
   $(SUMS)/settings/handoff.txt
 	$(call handoff_sdc,shift,$(SDC_SHIFT))
 
@@ -96,7 +98,7 @@ $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).spef $(cal
 # One session a part. A session that fails without saying what failed is reported by its status.
 handoff_part = log=$(6)/check_$(1)$(if $(2),_$(2))$(if $(4),_$(4)).log; mkdir -p $(6); \
   CHECK=$(1) CORNER=$(2) LIBS="$(3)" MODE=$(4) VIEWS=$(5) WORK_DIR=$(6) TOP=$(TOP) \
-  REFERENCE_DEF=$(FINAL).def FINAL_GDS=$(FINAL).gds TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(firstword $(3)) \
+  REFERENCE_DEF=$(HANDOFF_FROM).def FINAL_GDS=$(HANDOFF_FROM).gds TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_LIB=$(firstword $(3)) \
   $(PNR_RUN) -log $$log scripts/check_handoff.tcl > /dev/null && code=0 || code=$$?; \
   grep -E "^(PASS|FAIL|NOTE) " $$log || true; \
   if [ $$code -ne 0 ]; then status=1; grep -q "^FAIL " $$log || echo "FAIL $(1) $(2) session ended with status $$code"; fi
@@ -115,7 +117,7 @@ check_handoff = ( status=0; \
   if [ $$status -ne 0 ]; then echo "FAIL hand-off views in $(1)"; exit 1; fi; \
   echo "PASS hand-off views in $(1): GDS, LEF, Liberty and SPEF at $(words $(HANDOFF_CORNERS)) corners, two netlists and two modes' SDC read back" )
 
-$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(call sum,scripts/check_handoff.tcl flow/settings.tcl $(FINAL).def)
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(call sum,scripts/check_handoff.tcl flow/settings.tcl $(HANDOFF_FROM).def)
 	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_WORK)/check) | tee $@.part
 	mv $@.part $@
 
@@ -130,6 +132,7 @@ plant_view = rm -rf $(HANDOFF_FAULTS)/$(1); mkdir -p $(HANDOFF_FAULTS)/$(1); \
   if cmp -s $(HANDOFF_DIR)/$(2) $(HANDOFF_FAULTS)/$(1)/$(2); then echo "the $(1) fault left $(2) as it was"; exit 1; fi
 check_fault = $(call check_handoff,$(HANDOFF_FAULTS)/$(1),$(HANDOFF_FAULTS)/$(1)/work)
 
+handoff-fails: private FAULTS := $(HANDOFF_FAULTS)
 handoff-fails: $(HANDOFF_DIR)/check.txt
 	mkdir -p $(FAULTS)
 	$(call plant_view,spef,$(TOP)_$(SLOW_CORNER).spef,awk '/^\*D_NET/ && !done { skip = 1 } !skip; skip && /^\*END/ { skip = 0; done = 1 }')
