@@ -8,10 +8,12 @@ HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_GDS := $(HANDOFF_DIR)/$(TOP).gds
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_lvs.v
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) \
+  $(HANDOFF_SDCS)
 
 # Sign-off extracts in OpenROAD, and the hand-off does the same.
 EXTRACT_RUN := openroad -exit -no_init -no_splash -threads $(THREADS)
@@ -45,33 +47,46 @@ $(HANDOFF_SPEFS) &: $(call sum,$(HANDOFF_FROM).def flow/handoff_parasitics.tcl f
 	  CORNERS="$(SLOW_CORNER) slow $(TYPICAL_CORNER) typical $(FAST_CORNER) fast",parasitics,$(EXTRACT_RUN))
 
 # TIMING MODELS
-# The models are written from a copy of the functional constraints without the input driving cell,
-# which write_timing_model can count into every arc from a port, the clock's included. The copy
-# must lose that line and keep the rest.
-HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/$(TOP)_func_model.sdc
-$(HANDOFF_MODEL_SDC): $(call sum,$(SDC_FUNC))
-	mkdir -p $(@D)
-	sed '/^set_driving_cell /d' $(SDC_FUNC) > $@.part
-	if cmp -s $(SDC_FUNC) $@.part || grep -q set_driving_cell $@.part; then \
-	  echo "$(SDC_FUNC) no longer sets the driving cell on one line of its own"; exit 1; fi
-	mv $@.part $@
+# The models of each mode are written from a copy of its constraints without the input driving
+# cell, which write_timing_model can count into every arc from a port, the clock's included. The
+# copy must lose that line and keep the rest.
+model_sdc = mkdir -p $(@D); \
+  sed '/^set_driving_cell /d' $(1) > $@.part; \
+  if cmp -s $(1) $@.part || grep -q set_driving_cell $@.part; then \
+    echo "$(1) no longer sets the driving cell on one line of its own"; exit 1; fi; \
+  mv $@.part $@
+
+$(HANDOFF_WORK)/$(TOP)_func_model.sdc: $(call sum,$(SDC_FUNC))
+	$(call model_sdc,$(SDC_FUNC))
+
+$(HANDOFF_WORK)/$(TOP)_shift_model.sdc: $(call sum,$(SDC_SHIFT))
+	$(call model_sdc,$(SDC_SHIFT))
 
 # One corner a session. With several corners loaded, a model takes the slow corner's
-# clock-to-output at the fast one.
-handoff_liberty = $(call handoff_run,liberty_$(1),SIGNOFF_MODE=func SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) \
-  TOP=$(TOP) DESIGN_DB=$(HANDOFF_FROM).odb LIBS="$(3)" SDC=$(HANDOFF_MODEL_SDC) SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
-  LIBERTY_OUT=$(HANDOFF_DIR)/$(TOP)_$(1).lib,liberty)
-model_inputs = $(HANDOFF_DIR)/$(TOP)_$(1).spef $(HANDOFF_MODEL_SDC) $(call sum,$(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(2)) \
-  $(SUMS)/settings/handoff.txt
+# clock-to-output at the fast one. The functional models keep the names of release 1.0.
+handoff_liberty = $(call handoff_run,liberty_$(1)_$(2),SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) \
+  TOP=$(TOP) DESIGN_DB=$(HANDOFF_FROM).odb LIBS="$(4)" SDC=$(HANDOFF_WORK)/$(TOP)_$(1)_model.sdc \
+  SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef LIBERTY_OUT=$@,liberty)
+model_inputs = $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_WORK)/$(TOP)_$(1)_model.sdc \
+  $(call sum,$(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(3)) $(SUMS)/settings/handoff.txt
 
-$(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).lib: $(call model_inputs,$(SLOW_CORNER),$(SLOW_LIBS))
-	$(call handoff_liberty,$(SLOW_CORNER),slow,$(SLOW_LIBS))
+$(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).lib: $(call model_inputs,func,$(SLOW_CORNER),$(SLOW_LIBS))
+	$(call handoff_liberty,func,$(SLOW_CORNER),slow,$(SLOW_LIBS))
 
-$(HANDOFF_DIR)/$(TOP)_$(TYPICAL_CORNER).lib: $(call model_inputs,$(TYPICAL_CORNER),$(TYPICAL_LIBS))
-	$(call handoff_liberty,$(TYPICAL_CORNER),typical,$(TYPICAL_LIBS))
+$(HANDOFF_DIR)/$(TOP)_$(TYPICAL_CORNER).lib: $(call model_inputs,func,$(TYPICAL_CORNER),$(TYPICAL_LIBS))
+	$(call handoff_liberty,func,$(TYPICAL_CORNER),typical,$(TYPICAL_LIBS))
 
-$(HANDOFF_DIR)/$(TOP)_$(FAST_CORNER).lib: $(call model_inputs,$(FAST_CORNER),$(FAST_LIBS))
-	$(call handoff_liberty,$(FAST_CORNER),fast,$(FAST_LIBS))
+$(HANDOFF_DIR)/$(TOP)_$(FAST_CORNER).lib: $(call model_inputs,func,$(FAST_CORNER),$(FAST_LIBS))
+	$(call handoff_liberty,func,$(FAST_CORNER),fast,$(FAST_LIBS))
+
+$(HANDOFF_DIR)/$(TOP)_shift_$(SLOW_CORNER).lib: $(call model_inputs,shift,$(SLOW_CORNER),$(SLOW_LIBS))
+	$(call handoff_liberty,shift,$(SLOW_CORNER),slow,$(SLOW_LIBS))
+
+$(HANDOFF_DIR)/$(TOP)_shift_$(TYPICAL_CORNER).lib: $(call model_inputs,shift,$(TYPICAL_CORNER),$(TYPICAL_LIBS))
+	$(call handoff_liberty,shift,$(TYPICAL_CORNER),typical,$(TYPICAL_LIBS))
+
+$(HANDOFF_DIR)/$(TOP)_shift_$(FAST_CORNER).lib: $(call model_inputs,shift,$(FAST_CORNER),$(FAST_LIBS))
+	$(call handoff_liberty,shift,$(FAST_CORNER),fast,$(FAST_LIBS))
 
 # NETLISTS
 $(HANDOFF_NETLISTS) &: $(call sum,$(HANDOFF_FROM).odb flow/handoff_netlist.tcl flow/settings.tcl $(PNR_HOOKS)) $(SUMS)/settings/handoff.txt
@@ -105,9 +120,12 @@ handoff_part = log=$(6)/check_$(1)$(if $(2),_$(2))$(if $(4),_$(4)).log; mkdir -p
 
 check_handoff = ( status=0; \
   $(call handoff_part,layout,,,,$(1),$(2)); \
-  $(call handoff_part,block,$(SLOW_CORNER),$(SLOW_LIBS),,$(1),$(2)); \
-  $(call handoff_part,block,$(TYPICAL_CORNER),$(TYPICAL_LIBS),,$(1),$(2)); \
-  $(call handoff_part,block,$(FAST_CORNER),$(FAST_LIBS),,$(1),$(2)); \
+  $(call handoff_part,block,$(SLOW_CORNER),$(SLOW_LIBS),func,$(1),$(2)); \
+  $(call handoff_part,block,$(TYPICAL_CORNER),$(TYPICAL_LIBS),func,$(1),$(2)); \
+  $(call handoff_part,block,$(FAST_CORNER),$(FAST_LIBS),func,$(1),$(2)); \
+  $(call handoff_part,block,$(SLOW_CORNER),$(SLOW_LIBS),shift,$(1),$(2)); \
+  $(call handoff_part,block,$(TYPICAL_CORNER),$(TYPICAL_LIBS),shift,$(1),$(2)); \
+  $(call handoff_part,block,$(FAST_CORNER),$(FAST_LIBS),shift,$(1),$(2)); \
   $(call handoff_part,netlist,$(SLOW_CORNER),$(SLOW_LIBS),,$(1),$(2)); \
   $(call handoff_part,netlist,$(TYPICAL_CORNER),$(TYPICAL_LIBS),,$(1),$(2)); \
   $(call handoff_part,netlist,$(FAST_CORNER),$(FAST_LIBS),,$(1),$(2)); \
@@ -115,7 +133,7 @@ check_handoff = ( status=0; \
   $(call handoff_part,sdc,$(SLOW_CORNER),$(SLOW_LIBS),shift,$(1),$(2)); \
   $(call handoff_part,supply,,,,$(1),$(2)); \
   if [ $$status -ne 0 ]; then echo "FAIL hand-off views in $(1)"; exit 1; fi; \
-  echo "PASS hand-off views in $(1): GDS, LEF, Liberty and SPEF at $(words $(HANDOFF_CORNERS)) corners, two netlists and two modes' SDC read back" )
+  echo "PASS hand-off views in $(1): GDS, LEF, SPEF and both modes' Liberty at $(words $(HANDOFF_CORNERS)) corners, two netlists and two modes' SDC read back" )
 
 $(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(call sum,scripts/check_handoff.tcl flow/settings.tcl $(HANDOFF_FROM).def)
 	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_WORK)/check) | tee $@.part
@@ -137,11 +155,13 @@ handoff-fails: $(HANDOFF_DIR)/check.txt
 	mkdir -p $(FAULTS)
 	$(call plant_view,spef,$(TOP)_$(SLOW_CORNER).spef,awk '/^\*D_NET/ && !done { skip = 1 } !skip; skip && /^\*END/ { skip = 0; done = 1 }')
 	$(call plant_view,liberty,$(TOP)_$(TYPICAL_CORNER).lib,sed 's/pin("bf_first")/pin("bf_first_renamed")/')
+	$(call plant_view,shift_liberty,$(TOP)_shift_$(SLOW_CORNER).lib,sed '/pin("scan_out\[7\]")/$(comma)/^    }$$/s/rising_edge/falling_edge/')
 	$(call plant_view,lef_pin,$(TOP).lef,sed '/^  PIN ev_flag$$/$(comma)/^  END ev_flag$$/d')
 	$(call plant_view,lef_supply,$(TOP).lef,sed '/^  PIN VDD$$/$(comma)/^  END VDD$$/s/LAYER TopMetal2/LAYER TopMetal1/')
 	$(call plant_view,gds,$(TOP).gds,head -c 1000000)
 	@$(call expect_failure,$(call check_fault,spef),handoff_spef,every loaded net annotated by $(TOP)_$(SLOW_CORNER).spef)
 	@$(call expect_failure,$(call check_fault,liberty),handoff_liberty,Liberty pin for every port)
+	@$(call expect_failure,$(call check_fault,shift_liberty),handoff_shift_liberty,every scan_out pin has a clock-to-output arc)
 	@$(call expect_failure,$(call check_fault,lef_pin),handoff_lef_pin,LEF pin for every port)
 	@$(call expect_failure,$(call check_fault,lef_supply),handoff_lef_supply,VDD pin of use POWER with TopMetal2 straps)
 	@$(call expect_failure,$(call check_fault,gds),handoff_gds,the GDS ends with ENDLIB)

@@ -9,5 +9,5 @@ report_checks -path_delay max -digits 3 -format end
 report_checks -path_delay min -digits 3 -format end
 
 set liberty $env(LIBERTY_OUT)
-write_timing_model -library_name $env(TOP)_$env(SIGNOFF_CORNER) -cell_name $env(TOP) $liberty.part
+write_timing_model -library_name [file rootname [file tail $liberty]] -cell_name $env(TOP) $liberty.part
 file rename -force $liberty.part $liberty

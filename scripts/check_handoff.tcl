@@ -114,6 +114,43 @@ proc unannotated_drivers {} {
   return $missing
 }
 
+# Timing groups of each pin in a Liberty file: related pin, type, whether the group holds early
+# times, and the numbers of its tables
+proc liberty_arcs {path} {
+  set arcs [dict create]
+  set groups {}
+  set pin ""
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    set text [string trim $line]
+    if {[regexp {^(\w+)\s*\(([^)]*)\)\s*\{$} $text -> group argument]} {
+      lappend groups $group
+      if {$group in {pin bus}} { set pin [string trim $argument {"}] }
+      if {$group eq "timing"} { set arc [dict create related "" type "" early 0 values {}] }
+      continue
+    }
+    if {$text eq "\}"} {
+      if {[lindex $groups end] eq "timing"} { dict lappend arcs $pin $arc }
+      set groups [lrange $groups 0 end-1]
+      continue
+    }
+    if {"timing" ni $groups} continue
+    if {[regexp {^related_pin\s*:\s*"([^"]*)"} $text -> related]} {
+      dict set arc related $related
+    } elseif {[regexp {^timing_type\s*:\s*(\w+)} $text -> type]} {
+      dict set arc type $type
+    } elseif {[string match "sdf_cond*" $text]} {
+      dict set arc early 1
+    } elseif {[lindex $groups end] in {cell_rise cell_fall rise_constraint fall_constraint}} {
+      foreach number [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} [regsub {^values\s*\(} $text ""]] {
+        dict lappend arc values $number
+      }
+    }
+  }
+  close $channel
+  return $arcs
+}
+
 set status [catch {
   switch $part {
 
@@ -225,8 +262,9 @@ set status [catch {
       set lef $views/$top.lef
       reads "the block LEF reads beside the cells" { read_lef $lef }
       read_liberty $env(CELL_LIB)
-      set liberty $views/${top}_$corner.lib
-      set library ${top}_$corner
+      set mode $env(MODE)
+      set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+      set liberty $views/$library.lib
       reads "the block Liberty $liberty reads" { read_liberty $liberty }
       set lib_cell [get_lib_cells -quiet $library/$top]
       verdict [llength $lib_cell] "library $library holds the cell $top"
@@ -249,32 +287,40 @@ set status [catch {
       verdict [expr {![llength $turned]}] "every Liberty pin has its port's direction[some $turned]"
 
       # WRAPPER
-      # A register drives gs_ready and another captures gs_valid, both on clk. Every other port
-      # of the block is passed through, bus by bus.
-      set launch gs_ready
-      set capture gs_valid
+      # A register on clk drives one input of the block and another captures one output, gs_ready
+      # and gs_valid in functional mode, the first chain's ends in shift. Every other port of the
+      # block is passed through, bus by bus.
+      set launch [expr {$mode eq "shift" ? "scan_in\[0\]" : "gs_ready"}]
+      set capture [expr {$mode eq "shift" ? "scan_out\[0\]" : "gs_valid"}]
+      set wires [dict create $launch launched $capture captured]
       set buses [dict create]
       foreach {name direction} $ports {
-        if {$name in [list $launch $capture]} continue
         if {[regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
           dict lappend buses $base $index
           dict set directions $base $direction
-        } else {
+        } elseif {![dict exists $wires $name]} {
           dict set buses $name {}
           dict set directions $name $direction
         }
       }
       set declarations {}
       set connections {}
+      dict for {name wire} $wires {
+        if {![string match {*\[*} $name]} { lappend connections "    .$name\($wire\)" }
+      }
       dict for {name indices} $buses {
         set range ""
-        if {[llength $indices]} { set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] " }
+        set bits $name
+        if {[llength $indices]} {
+          set indices [lsort -integer -decreasing $indices]
+          set range "\[[lindex $indices 0]:[lindex $indices end]\] "
+          set bits [lmap index $indices { expr {[dict exists $wires $name\[$index\]] ? [dict get $wires $name\[$index\]] : "$name\[$index\]"} }]
+        }
         lappend declarations "  [dict get $directions $name] $range$name;"
-        lappend connections "    .$name\($name\)"
+        lappend connections "    .$name\([expr {[llength $bits] > 1 ? "{[join $bits {, }]}" : $bits}]\)"
       }
-      lappend connections "    .$launch\(launched\)" "    .$capture\(captured\)"
       set wrapper_name ${top}_wrapper
-      set wrapper $env(WORK_DIR)/${wrapper_name}_$corner.v
+      set wrapper $env(WORK_DIR)/${wrapper_name}_${mode}_$corner.v
       file mkdir $env(WORK_DIR)
       set channel [open $wrapper w]
       puts $channel "module $wrapper_name ([join [concat [dict keys $buses] {launch_d capture_q reset_n}] {, }]);"
@@ -296,8 +342,8 @@ set status [catch {
       }]
       verdict [expr {![llength $open_pins]}] "every port of the block is a connected pin of its instance[some $open_pins]"
 
-      # The clocks are those of the written functional constraints.
-      set channel [open $views/${top}_func.sdc]
+      # The clocks are those of the written constraints of the mode.
+      set channel [open $views/${top}_$mode.sdc]
       foreach line [split [read $channel] \n] {
         if {[string match "create_clock *" $line]} { eval $line }
       }
@@ -311,7 +357,73 @@ set status [catch {
           $what [expr {$slack < 1e20 ? [format %.3f [sta::time_sta_ui $slack]] : "none"}]]
       }
       report_checks -through [get_pins u_block/$capture] -path_delay max -digits 3 -format end
-      set summary "block $corner: read the technology and cell LEF, the block LEF, the cells' and the block's Liberty, and timed through a wrapper"
+      set summary "block $mode $corner: read the technology and cell LEF, the block LEF, the cells' and the block's Liberty, and timed through a wrapper"
+
+      # SCAN ARCS
+      # Chain n runs from scan_in[n] to scan_out[n] on one clock. Its input needs a setup and a hold
+      # arc to that clock, and its output a clock-to-output arc that starts no earlier than the
+      # clock's shortest tree path and ends within the output budget of the shift constraints.
+      if {$mode eq "shift"} {
+        set arcs [liberty_arcs $liberty]
+        set periods [dict create]
+        set budgets [dict create]
+        set channel [open $views/${top}_shift.sdc]
+        foreach line [split [read $channel] \n] {
+          if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> clock period]} { dict set periods $clock $period }
+          if {[regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max .*\[get_ports \{(scan_out\[\d+\])\}\]$} $line -> delay clock port]} {
+            dict set budgets $port [expr {[dict get $periods $clock] - $delay}]
+          }
+        }
+        close $channel
+        set chains [dict create]
+        set unclocked {}
+        set silent {}
+        set outside {}
+        set delays {}
+        foreach {name direction} $ports {
+          if {![regexp {^scan_in\[(\d+)\]$} $name -> chain]} continue
+          set checks [dict create setup_rising {} hold_rising {}]
+          foreach arc [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}] {
+            if {[dict exists $checks [dict get $arc type]]} { dict lappend checks [dict get $arc type] [dict get $arc related] }
+          }
+          set clock [lindex [dict get $checks setup_rising] 0]
+          if {$clock eq "" || $clock ni [dict get $checks hold_rising]} {
+            lappend unclocked $name
+            continue
+          }
+          dict incr chains $clock
+          set output "scan_out\[$chain\]"
+          set values {}
+          foreach arc [expr {[dict exists $arcs $output] ? [dict get $arcs $output] : {}}] {
+            if {[dict get $arc type] eq "rising_edge" && [dict get $arc related] eq $clock} { lappend values {*}[dict get $arc values] }
+          }
+          set tree {}
+          foreach arc [expr {[dict exists $arcs $clock] ? [dict get $arcs $clock] : {}}] {
+            if {[dict get $arc type] eq "min_clock_tree_path"} { lappend tree {*}[dict get $arc values] }
+          }
+          if {![llength $values]} {
+            lappend silent $output
+          } elseif {![llength $tree] || ![dict exists $budgets $output]} {
+            lappend outside "$output without [expr {[llength $tree] ? "an output budget" : "a tree path of $clock"}]"
+          } else {
+            set first [tcl::mathfunc::min {*}$values]
+            set last [tcl::mathfunc::max {*}$values]
+            lappend delays $first $last
+            if {$first < [tcl::mathfunc::min {*}$tree] || $last > [dict get $budgets $output]} {
+              lappend outside [format "%s %.3f to %.3f ns" $output $first $last]
+            }
+          }
+        }
+        set scan_inputs [llength [lsearch -all [dict keys $ports] {scan_in*}]]
+        set clocked [join [lmap {clock count} $chains { expr {"$count on $clock"} }] {, }]
+        verdict [expr {$scan_inputs && ![llength $unclocked]}] \
+          "every scan_in pin has setup and hold arcs to one clock, $scan_inputs in all ($clocked)[some $unclocked]"
+        verdict [expr {![llength $silent]}] "every scan_out pin has a clock-to-output arc from its chain's clock[some $silent]"
+        verdict [expr {[llength $delays] && ![llength $outside]}] [format \
+          "every scan clock-to-output lies between its clock's shortest tree path and its output budget (%s)%s" \
+          [expr {[llength $delays] ? [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]] : "none"}] \
+          [some $outside]]
+      }
     }
 
     netlist {
