@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
   if {[is_sequential [$inst getMaster]]} { dict set registers [base_name [$inst getName]] $inst }
 }
 
-# An input port's logic hangs on the buffer that the flow put on the port.
+# An input port's logic hangs on the buffer that the flow put on the port, which hold repair may
+# have turned into a delay cell.
 proc past_buffers {net} {
   while {1} {
     set loads {}
@@ -59,7 +60,7 @@ proc past_buffers {net} {
     }
     if {[llength $loads] != 1} { return $net }
     set inst [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $net }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return $net }
     foreach term [$inst getITerms] {
       if {[$term getIoType] eq "OUTPUT"} { set net [$term getNet] }
     }
@@ -219,6 +220,42 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 detailed_placement
+
+# CONE REPAIR
+# The new cones span the register block, so some of their nets are long. Only those nets are
+# repaired here, against the flow's margins, because sign-off's extraction reads slews above the
+# estimates. Every other net and cell is held.
+set cone_nets [dict create]
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set cone_nets [$net getName] 1 }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $cone_nets [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+set held_insts {}
+foreach inst $locked {
+  if {[$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_insts $inst
+}
+set present [dict create]
+foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $present [$inst getName]]} { lappend buffers $inst }
+}
+set added [concat $added $buffers]
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
@@ -248,6 +285,7 @@ set report [open $reports/eco1_patch.txt w]
 puts $report "registers_changed [llength $eco_ends]"
 puts $report "leaf_nets [llength $eco_leaves]"
 puts $report "cells_added [llength $added]"
+puts $report "buffers_added [llength $buffers]"
 puts $report "cells_removed [llength $removed]"
 puts $report "nets_rerouted $rerouted"
 foreach inst $added { puts $report "added [$inst getName] [[$inst getMaster] getName]" }

@@ -43,7 +43,7 @@ def main():
     for figure in figures:
         if figure not in release or figure not in repair:
             sys.exit(f"no figure {figure} in the stage reports")
-    for key in ["registers_changed", "cells_added", "cells_removed", "nets_rerouted"]:
+    for key in ["registers_changed", "cells_added", "buffers_added", "cells_removed", "nets_rerouted"]:
         if key not in patch:
             sys.exit(f"no {key} in {arguments.patch}")
     for key in ["cells_added", "cells_resized", "cells_removed", "nets_rerouted"]:
@@ -84,8 +84,10 @@ def main():
         for figure in figures:
             out.write(f"{figure:24s} {release[figure]:>9s} {repair[figure][0]:>9s} {repair[figure][1]:>9s}\n")
         out.write(f"registers_changed {patch['registers_changed']}\n")
+        cones = int(patch['cells_added']) - int(patch['buffers_added'])
         out.write(f"cells_added {int(patch['cells_added']) + int(repair_counts['cells_added'])}"
-                  f" ({patch['cells_added']} in the cones, {repair_counts['cells_added']} by repair)\n")
+                  f" ({cones} in the cones, {patch['buffers_added']} buffers on their nets,"
+                  f" {repair_counts['cells_added']} by repair)\n")
         out.write(f"cells_removed {int(patch['cells_removed']) + int(repair_counts['cells_removed'])}"
                   f" ({patch['cells_removed']} swept, {repair_counts['cells_removed']} by repair)\n")
         out.write(f"cells_resized {repair_counts['cells_resized']}\n")
