@@ -148,3 +148,63 @@ Not covered
 - Latencies that the specification leaves to the design, beyond the four timing profiles under which the model checks each case.
 - Random back-pressure in the stall run, whose case sets ``gs_ready`` on purpose.
 - Gate-level runs are sign-off's own: it repeats every run on the synthesized and routed netlists.
+
+Release 1.1
+-----------
+
+Release 1.1 rounds the thickness to nearest and gives version 2 in the ID register, as the interface specification states under Spacing and thickness and in its register map. The sources of release 1.0 stay as they are. The model and bench changes are patches of ECO 1.1 beside its RTL patch, and make applies all of them to a copy of the sources, regenerates the copy's cases with the patched model and adds ``+case_dir`` to every run of the copy's design description. No patch touches a file that another one changes, so the order in which they apply does not matter.
+
+We changed the following:
+
+- The model computes the thickness as clamp(floor((P x VELOCITY_SCALE + 32768) / 65536), 0, 0xFFFE) and reads ID as 0x5643_02LL. Its self-test gains products at exactly half and just below it, products that round to 0xFFFE, 0xFFFF and 0x10000, and the ID at 39 lanes. Both thickness tests fail on the model of release 1.0.
+- The testbench reads its case files from the folder that ``+case_dir`` names (tests/cases by default). It expects 0x5643_02 in ID[31:8] where it checks the lane count at the start of every case, and in the read at the first edge after ``prst_n``.
+- The new ``rounding`` case is played in the third run, which becomes ``+test=config,sweep,rounding +seed=2``.
+
+Every case reads ID when it checks the lane count and again among its final registers, so every run checks the version. With the patched model, 118 of the 286 written cells that the release 1.0 cases stream grow by one unit. The sweep case changes none, because at a VELOCITY_SCALE of 0xFFFF its low product bits stay below 0x8000.
+
+Rounding case
+~~~~~~~~~~~~~
+
+Six beams are written into row 0 and streamed with FLUSH. The generator takes each beam's spacing P from the model and picks the VELOCITY_SCALE that puts P x VELOCITY_SCALE where the beam needs it, and it checks every product and reading before it writes the files. Beams 2 to 5 have echoes 258 samples apart and gate delays of 72, 330 and 588, because a product near full scale needs P of at least 65,536.
+
+==== ====== ============== =========== ========= ========= ======================================================
+Beam P      VELOCITY_SCALE Product     1.0 reads 1.1 reads What it tells apart
+==== ====== ============== =========== ========= ========= ======================================================
+0    51,273 0x8000         0x6424_8000 0x6424    0x6425    Rounding from truncation, at exactly half
+1    51,127 0xB9F9         0x9115_7FFF 0x9115    0x9115    A rounding constant or threshold above 0x8000
+2    66,070 0xFDEB         0xFFFC_A832 0xFFFC    0xFFFD    Rounding near full scale, and a clamp one code early
+3    66,120 0xFDBB         0xFFFD_D298 0xFFFD    0xFFFE    Rounding up into the top code
+4    66,178 0xFD83         0xFFFE_C286 0xFFFE    0xFFFE    A result of 0xFFFF, which must read 0xFFFE
+5    66,230 0xFD51         0xFFFF_B996 0xFFFE    0xFFFE    A carry out of bit 31 on rounding, which must not wrap
+==== ====== ============== =========== ========= ========= ======================================================
+
+Runs
+~~~~
+
+======================================= ================================ ==============================================================
+Run                                     Sources                          Result
+======================================= ================================ ==============================================================
+lock, design and bench                  ECO 1.1 copy                     PASS, 10 of 10 runs in 20 s (2.8 s of simulation), beam_cycles 768, event latency 5
+coverage                                ECO 1.1 copy                     PASS, lines 98.9 % (1121 of 1133), branches 96.1 % (511 of 532)
+mutants, default draw                   ECO 1.1 copy                     PASS, 26 of 30 caught with 1 equivalent, control 19 of 20 caught with 2 equivalent
+bench                                   Copy with every patch but RTL's  FAIL, 0 of 10 runs pass
+lock, design and bench (release 1.0)    Release 1.0                      PASS, 10 of 10 runs
+======================================= ================================ ==============================================================
+
+Coverage misses the same 12 lines and 21 branches as in release 1.0.
+
+For the run on release 1.0's RTL, the copy was built by hand in a scratch folder with the bench and model patches alone, and sign-off ran its bench from a scratch configuration that was not kept. Every run fails. Each case reports the ID at its first command and again at the end, and the cells differ wherever the low product bits reach 0x8000. The rounding case gives these lines:
+
+.. code-block:: text
+
+   ERROR cycle 64869, case rounding: ID reads 56430140, expected 564302xx
+   ERROR cycle 73843, case rounding: row 0000 (exp line 8), beam 0: expected 6425, seen 6424 at cycle 71843
+   ERROR cycle 73843, case rounding: row 0000 (exp line 8), beam 2: expected fffd, seen fffc at cycle 71843
+   ERROR cycle 73843, case rounding: row 0000 (exp line 8), beam 3: expected fffe, seen fffd at cycle 71843
+   ERROR cycle 73857, case rounding: register 000 (exp line 9) reads 56430140, expected 56430240
+
+Beams 1, 4 and 5 agree, as both rules give the same reading there. The ``reset_random`` runs also report the ID read after ``prst_n``. The case reader was seen to fail on a ``+case_dir`` that does not exist, and the 1.0 default folder, which has no rounding case, fails in the same way. Each check of the rounding case in the generator was seen to fail on a bad input: the 1.0 model, a rounding constant of 0x8001, a VELOCITY_SCALE one below its choice, and a quality threshold that no beam passes.
+
+The default draw of mutants is release 1.0's. Its one mutant in the thickness result, the state test for saturation, moved by three lines and is still caught. The inverted second stage of the ``pclk`` reset synchronizer now hangs its run instead of failing it, which also counts as caught. No mutant of the draw lies in the rounding or the ID, and the survivors are the five argued under Mutants above. To look for mutants in the changed logic, we also drew seeds 2 and 3. Their two mutants in the thickness datapath (a bit of the product register and the clamp of a negative spacing) are caught, and neither draw placed one in the rounding or the ID. These draws catch only 24 and 23 of 30 over all modules, with 10 and 8 survivors, all in logic that release 1.1 keeps from release 1.0. The bar is judged on the default draw, and we have not argued these survivors.
+
+We did not run gate-level simulation, equivalence or any layout check of ECO 1.1, and we made no hand-altered copy of the changed RTL, so each rounding mutant is argued from the table above and not seen.
