@@ -207,4 +207,9 @@ Beams 1, 4 and 5 agree, as both rules give the same reading there. The ``reset_r
 
 The default draw of mutants is release 1.0's. Its one mutant in the thickness result, the state test for saturation, moved by three lines and is still caught. The inverted second stage of the ``pclk`` reset synchronizer now hangs its run instead of failing it, which also counts as caught. No mutant of the draw lies in the rounding or the ID, and the survivors are the five argued under Mutants above. To look for mutants in the changed logic, we also drew seeds 2 and 3. Their two mutants in the thickness datapath (a bit of the product register and the clamp of a negative spacing) are caught, and neither draw placed one in the rounding or the ID. These draws catch only 24 and 23 of 30 over all modules, with 10 and 8 survivors, all in logic that release 1.1 keeps from release 1.0. The bar is judged on the default draw, and we have not argued these survivors.
 
-We did not run gate-level simulation, equivalence or any layout check of ECO 1.1, and we made no hand-altered copy of the changed RTL, so each rounding mutant is argued from the table above and not seen.
+Two hand-made mutants of the patched converter were run through the bench from scratch copies, with sign-off's bench check alone. Each fails the rounding case and no other run:
+
+- the clamp tested on the unrounded product (beam 4 reads ffff where fffe is expected)
+- the clamp without the carry out of bit 31 (beam 5 reads 0000 where fffe is expected)
+
+Gate-level simulation, equivalence and the layout checks of ECO 1.1 are run by its sign-off configuration, and their results are in its run record.

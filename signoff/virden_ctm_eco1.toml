@@ -43,7 +43,7 @@ reason = "the ECO replaces the fan-in cones of the changed registers, and the ce
 # Bounds a little above the ECO's own figures, so that a later change of the patch shows
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 220
 
 [[goal]]
 figure = "cells_removed"
@@ -55,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 520
 
 # DECKS
 # The kit's extra rules take over an hour on a die of this size, and a release leaves them out
