@@ -118,3 +118,31 @@ These five cases were found in the plan after the table above was closed. Their 
      - The band is emptied when FLUSH completes, so the next result starts a new band.
      - ``+test=flush,encoder`` (second scan over the same rows)
      - fixed
+
+Hand-off of release 1.0
+-----------------------
+
+These two cases were found in the views of release 1.0 when they were read as a chip team would use them. Both are fixed in the hand-off that ``make handoff`` and ``make handoff-eco1`` build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - H1
+     - medium
+     - The chip times the block with the hand-off SPEF, which came from the layout tool's extractor and read 3 % more wire capacitance than sign-off's extraction of the same layout. At the slow corner the block showed +0.797 ns of setup and +0.229 ns of hold, where sign-off signed off +0.869 ns and +0.261 ns.
+     - The hand-off SPEF is extracted in OpenROAD from the final DEF with the kit's rules and the LEF's cut resistances, as sign-off extracts. It depends only on the layout that it describes, and not on a sign-off run's folder.
+     - Run r08: the shipped SPEF gives +0.867 ns and +0.260 ns on release 1.0's layout, and the views of both releases are read back
+     - fixed
+   * - H2
+     - medium
+     - Chip-level scan shift can't be timed from the abstract, because the Liberty views were written from the functional constraints only, with ``scan_en`` and ``test_mode`` held at 0.
+     - Shift-mode Liberty views are written at each corner, one corner a session, from the shift constraints without the driving cell, and read back with setup and hold arcs from every ``scan_in`` and a bounded clock-to-output arc on every ``scan_out``.
+     - Run r08: ``make handoff`` and ``make handoff-eco1`` read back the shift views, and ``make handoff-fails`` fails on a shift view without a ``scan_out`` arc
+     - fixed

@@ -15,3 +15,19 @@ virden_ctm,setup_slack_ns,0.868498
 virden_ctm,synth_cells,98230
 virden_ctm,timed_endpoints,50545
 virden_ctm,wire_length_um,5.69434e+06
+virden_ctm_eco1,bench_beam_cycles,768
+virden_ctm_eco1,bench_event_latency_cycles,5
+virden_ctm_eco1,cell_area_um2,1.7165e+06
+virden_ctm_eco1,core_area_um2,3.97493e+06
+virden_ctm_eco1,die_area_um2,4.15458e+06
+virden_ctm_eco1,excepted_endpoints,5494
+virden_ctm_eco1,exceptions,14
+virden_ctm_eco1,hold_slack_ns,0.088015
+virden_ctm_eco1,max_delays_ns,7.692
+virden_ctm_eco1,multicycles,3
+virden_ctm_eco1,period_ns,7.692
+virden_ctm_eco1,power_mw,118.406
+virden_ctm_eco1,setup_slack_ns,0.866849
+virden_ctm_eco1,synth_cells,98392
+virden_ctm_eco1,timed_endpoints,50545
+virden_ctm_eco1,wire_length_um,5.71018e+06
