@@ -117,7 +117,7 @@ Hold margin
 The flow keeps hold slack in hand beyond the 0.05 ns uncertainty at both corners:
 
 - Ahead of routing, hold is repaired to 0.1 ns on estimated parasitics. Routing took up to 0.07 ns of it (run r05 ended at +0.04 ns at the fast corner), nearly all on the SRAM control inputs, whose fast views carry hold times of 0.12 to 0.15 ns.
-- On the routed design, the ECO stage repairs hold to 0.05 ns at both corners on sign-off's extraction.
+- On the routed design, the ECO stage repairs hold to 0.05 ns at both corners on sign-off's extraction, and only where some end is below that margin, because the repair also pads ends that already meet it.
 
 The 0.05 ns covers the difference between the flow's timer and sign-off's (4 ps at the fast corner in run r05), the SRAMs' fast views, which are characterized at -55 °C against -40 °C for the cells, and the few ps by which a chip's flat timing reads hold inside a block worse than the block alone. It costs about 600 delay cells (run r06). A margin of 0.1 ns on the routed design took 1,400.
 

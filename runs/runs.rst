@@ -13,6 +13,7 @@ r04   2a683af    64    sign-off  +0.850    0         +0.044         0        0  
 r05   92990a8    64    sign-off  +0.850    0         +0.044         0        0     1.71 mm2    64.9 %
 r06   ffa53b2    64    sign-off  +0.869    0         +0.088         0        0     1.72 mm2    65.0 %
 r07   b612f1d    64    release   +0.869    0         +0.088         0        0     1.72 mm2    65.0 %
+r08   127fd06    64    ECO 1.1   +0.867    0         +0.088         0        0     1.72 mm2    65.0 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -24,3 +25,4 @@ Records:
 - r05_signoff_pass.rst: the whole sign-off after the testbench work (SIGNOFF PASS) and the own scripts.
 - r06_closure.rst: trunk reroute, ECO stage, hand-off views and the closing sign-off from a fresh clone (SIGNOFF PASS, every own script passing).
 - r07_release.rst: release 1.0 from a fresh clone with the release bars (SIGNOFF PASS), and the hand-off views.
+- r08_eco1.rst: ECO 1.1 on release 1.0's routed database, its sign-off (SIGNOFF PASS) and release 1.1 from a fresh clone with the release bars, with both releases' hand-off views.
