@@ -7,6 +7,7 @@ THREADS := 8
 
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
+LP_SYNTH_SCRIPT := tools/synth_lp.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # LAYOUT
