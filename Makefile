@@ -16,6 +16,8 @@ export PNR_HOOKS := tools/layout_hooks.tcl
 # BUILD FOLDERS
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
+# Stage scripts and the settings that they source
+FLOW_SCRIPTS ?= flow
 SUMS := $(FLOW_DIR)/sums
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(FLOW_DIR)/5_place
@@ -53,59 +55,59 @@ $(NETLIST): $(call sum,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(L
 # Every stage's wall time goes to logs/times.txt.
 stage = mkdir -p $(FLOW_DIR)/logs; start=$$SECONDS; \
   $(SIGNOFF_ENV) SIGNOFF_MODE=func FLOW_DIR=$(FLOW_DIR) SDC=$(SDC_FLOW) RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) \
-  $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+  $(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $(FLOW_SCRIPTS)/$(1).tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
   echo "$(1) $$((SECONDS - start)) s" >> $(FLOW_DIR)/logs/times.txt
 SETTINGS_flow := $(PNR_RUN) $(LEFS) $(SLOW_LIBS) $(SIGNOFF_ENV) SIGNOFF_MODE=func
 
 floorplan: $(FLOW_DIR)/4_pdn.odb
 
-$(FLOW_DIR)/1_floorplan.odb: $(call sum,$(NETLIST) $(FLOW_SDCS) flow/floorplan.tcl flow/macros.tcl flow/settings.tcl $(PNR_HOOKS) $(LEFS) $(SLOW_LIBS)) $(SUMS)/settings/flow.txt
+$(FLOW_DIR)/1_floorplan.odb: $(call sum,$(NETLIST) $(FLOW_SDCS) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(LEFS) $(SLOW_LIBS)) $(SUMS)/settings/flow.txt
 	$(call stage,floorplan)
 
-$(FLOW_DIR)/2_pins.odb: $(call sum,$(FLOW_DIR)/1_floorplan.odb flow/pins.tcl flow/settings.tcl $(PNR_HOOKS))
+$(FLOW_DIR)/2_pins.odb: $(call sum,$(FLOW_DIR)/1_floorplan.odb $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS))
 	$(call stage,pins)
 
-$(FLOW_DIR)/3_scan.odb: $(call sum,$(FLOW_DIR)/2_pins.odb flow/scan.tcl)
+$(FLOW_DIR)/3_scan.odb: $(call sum,$(FLOW_DIR)/2_pins.odb $(FLOW_SCRIPTS)/scan.tcl)
 	$(call stage,scan)
 
-$(FLOW_DIR)/4_pdn.odb: $(call sum,$(FLOW_DIR)/3_scan.odb flow/pdn.tcl)
+$(FLOW_DIR)/4_pdn.odb: $(call sum,$(FLOW_DIR)/3_scan.odb $(FLOW_SCRIPTS)/pdn.tcl)
 	$(call stage,pdn)
 
-$(FLOW_DIR)/5_1_global.odb: $(call sum,$(FLOW_DIR)/4_pdn.odb flow/global_place.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
+$(FLOW_DIR)/5_1_global.odb: $(call sum,$(FLOW_DIR)/4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
 	$(call stage,global_place)
 
 # The chains are stitched by the places of the first global placement.
-$(FLOW_DIR)/5_2_stitch.odb: $(call sum,$(FLOW_DIR)/5_1_global.odb flow/stitch.tcl)
+$(FLOW_DIR)/5_2_stitch.odb: $(call sum,$(FLOW_DIR)/5_1_global.odb $(FLOW_SCRIPTS)/stitch.tcl)
 	$(call stage,stitch)
 
 place: $(PLACED).odb
-$(PLACED).odb: $(call sum,$(FLOW_DIR)/5_2_stitch.odb flow/place.tcl flow/ties.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
+$(PLACED).odb: $(call sum,$(FLOW_DIR)/5_2_stitch.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/ties.tcl $(wildcard $(FLOW_SCRIPTS)/spares.tcl) $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
 	$(call stage,place)
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/6_cts.odb
-$(FLOW_DIR)/6_cts.odb: $(call sum,$(PLACED).odb flow/cts.tcl flow/clock_nets.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS) $(FAST_LIBS))
+$(FLOW_DIR)/6_cts.odb: $(call sum,$(PLACED).odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS) $(FAST_LIBS))
 	$(call stage,cts)
 
 # ROUTING
-$(FLOW_DIR)/7_groute.odb: $(call sum,$(FLOW_DIR)/6_cts.odb flow/global_route.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS))
+$(FLOW_DIR)/7_groute.odb: $(call sum,$(FLOW_DIR)/6_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS))
 	$(call stage,global_route)
 
 route: $(FLOW_DIR)/8_route.odb
-$(FLOW_DIR)/8_route.odb: $(call sum,$(FLOW_DIR)/7_groute.odb flow/route.tcl flow/clock_nets.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS))
+$(FLOW_DIR)/8_route.odb: $(call sum,$(FLOW_DIR)/7_groute.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS))
 	$(call stage,route)
 
 # ECO
 # Limits, setup and hold repaired on sign-off's extraction of the routed design, and only the
 # touched nets routed again
 eco: $(FLOW_DIR)/9_eco.odb
-$(FLOW_DIR)/9_eco.odb: $(call sum,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/extraction.tcl flow/clock_nets.tcl flow/corners.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS))
+$(FLOW_DIR)/9_eco.odb: $(call sum,$(FLOW_DIR)/8_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS))
 	$(call stage,eco)
 	@cat $(FLOW_DIR)/reports/eco.txt | sed -n '1,/^nets_rerouted/p'
 
 # FINAL VIEWS
 FINAL := $(FLOW_DIR)/final
-$(FINAL).odb: $(call sum,$(FLOW_DIR)/9_eco.odb flow/final.tcl flow/clock_nets.tcl flow/settings.tcl $(PNR_HOOKS))
+$(FINAL).odb: $(call sum,$(FLOW_DIR)/9_eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_nets.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS))
 	$(call stage,final)
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
@@ -113,9 +115,9 @@ $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 # gives the register clock slew that sign-off holds to 150 ps.
 timing = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SDC=$(4) LIBS="$(5)" DESIGN_DB=$(FINAL).odb \
   FLOW_DIR=$(FLOW_DIR) RC_SETTINGS=$(RC_SETTINGS) RC_RULES=$(RC_RULES) \
-  $(PNR_RUN) -log $(FLOW_DIR)/logs/timing_$(1)_$(2).log flow/timing.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/timing_$(1)_$(2).log; exit 1; }
+  $(PNR_RUN) -log $(FLOW_DIR)/logs/timing_$(1)_$(2).log $(FLOW_SCRIPTS)/timing.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/timing_$(1)_$(2).log; exit 1; }
 final-timing: $(FLOW_DIR)/reports/final_timing.txt
-$(FLOW_DIR)/reports/final_timing.txt: $(call sum,$(FINAL).odb flow/timing.tcl flow/extraction.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS) $(TYPICAL_LIBS))
+$(FLOW_DIR)/reports/final_timing.txt: $(call sum,$(FINAL).odb $(FLOW_SCRIPTS)/timing.tcl $(FLOW_SCRIPTS)/extraction.tcl $(SDC_FUNC) $(SDC_SHIFT) $(RC_SETTINGS) $(RC_RULES) $(FAST_LIBS) $(TYPICAL_LIBS))
 	$(call timing,func,$(SLOW_CORNER),slow,$(SDC_FUNC),$(SLOW_LIBS))
 	$(call timing,func,$(FAST_CORNER),fast,$(SDC_FUNC),$(FAST_LIBS))
 	$(call timing,func,$(TYPICAL_CORNER),typical,$(SDC_FUNC),$(TYPICAL_LIBS))
@@ -128,28 +130,28 @@ $(FLOW_DIR)/reports/final_timing.txt: $(call sum,$(FINAL).odb flow/timing.tcl fl
 	@cat $@ $(FLOW_DIR)/reports/route_summary.txt
 
 gds: $(FINAL).gds
-$(FINAL).gds: $(call sum,$(FINAL).def flow/gds.py $(LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYOUT_TECH) $(LAYER_MAP))
+$(FINAL).gds: $(call sum,$(FINAL).def $(FLOW_SCRIPTS)/gds.py $(LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYOUT_TECH) $(LAYER_MAP))
 	klayout -zz -rd def_file=$(FINAL).def -rd out_file=$@.part -rd tech_file=$(LAYOUT_TECH) -rd layer_map=$(LAYER_MAP) \
-	  -rd lef_files="$(LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -r flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  -rd lef_files="$(LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -r $(FLOW_SCRIPTS)/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	mv $@.part $@
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
 # REPORTS AND PICTURES
 reports: $(FLOW_DIR)/reports/timing.txt
-$(FLOW_DIR)/reports/timing.txt: $(call sum,$(PLACED).odb flow/reports.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
+$(FLOW_DIR)/reports/timing.txt: $(call sum,$(PLACED).odb $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/settings.tcl $(PNR_HOOKS) $(FLOW_SDCS) $(RC_SETTINGS))
 	$(call stage,reports)
 	@grep -h "^wns\|^tns\|^utilization" $(FLOW_DIR)/reports/summary.txt
 
 draw = mkdir -p $(2); $(3) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_DIR=$(2) openroad -exit -no_init -no_splash -threads $(THREADS) \
-  -log $(2)/pictures.log flow/pictures.tcl > /dev/null || { tail -30 $(2)/pictures.log; exit 1; }
+  -log $(2)/pictures.log $(FLOW_SCRIPTS)/pictures.tcl > /dev/null || { tail -30 $(2)/pictures.log; exit 1; }
 pictures: $(FLOW_DIR)/pictures/placed.png
-$(FLOW_DIR)/pictures/placed.png: $(call sum,$(PLACED).def flow/pictures.tcl)
+$(FLOW_DIR)/pictures/placed.png: $(call sum,$(PLACED).def $(FLOW_SCRIPTS)/pictures.tcl)
 	$(call draw,$(PLACED).def,$(FLOW_DIR)/pictures)
 	@test -s $@
 
 pictures-routed: $(FLOW_DIR)/pictures/routed/placed.png
-$(FLOW_DIR)/pictures/routed/placed.png: $(call sum,$(FINAL).def flow/pictures.tcl)
+$(FLOW_DIR)/pictures/routed/placed.png: $(call sum,$(FINAL).def $(FLOW_SCRIPTS)/pictures.tcl)
 	$(call draw,$(FINAL).def,$(FLOW_DIR)/pictures/routed,PICTURE_WIRES=1)
 	@test -s $@
 
@@ -309,3 +311,4 @@ check-route-fails: $(FLOW_DIR)/reports/final_timing.txt
 
 include flow/handoff.mk
 include eco/eco1.mk
+include lp/lp.mk
