@@ -17,7 +17,7 @@ LP_FINAL := $(LP_FLOW)/final
 LP_SCRIPTS := $(LP_DIR)/scripts
 LP_SIGNOFF_OUT := build/signoff/lp
 
-.PHONY: lp-source lp-scripts lp-synth lp-place lp-cts lp-route lp-layout lp-timing lp-gds lp-equivalence \
+.PHONY: lp-spares lp-spares-fails lp-source lp-scripts lp-synth lp-place lp-cts lp-route lp-layout lp-timing lp-gds lp-equivalence \
   lp-check-route lp-function lp-mutants lp-pictures signoff-lp lp-own-checks handoff-lp lp-rtl-diff
 
 # SOURCE COPY
@@ -114,6 +114,19 @@ signoff-lp: lp-gds lp-timing lp-equivalence
 lp-own-checks:
 	$(MAKE) --no-print-directory -k own-checks LP_STEP=own ECO1_STEP=own OWN_FINAL=$(LP_FINAL) OWN_RTL="$(LP_RTL)" \
 	  OWN_DIR=$(LP_DIR)/own SIGNOFF_OUT=$(LP_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_lp.txt FLOW_DIR=$(LP_FLOW)
+
+# SPARES
+# Every listed spare in the final layout, placed, inputs tied and output free, and the check
+# failing on each damaged input
+LP_SPARES_MINIMUM := 600
+lp-spares: lp-layout
+	python3 scripts/check_spares.py $(LP_FINAL).def $(LP_FLOW)/reports/spares.txt --lef $(CELL_LEF) --minimum $(LP_SPARES_MINIMUM)
+
+lp-spares-fails:
+	for fault in spare_removed input_open output_used; do \
+	  if python3 scripts/check_spares.py tests/own/spares/$$fault.def tests/own/spares/spares.txt --lef $(CELL_LEF) --minimum 6; then \
+	    echo "check passed on $$fault"; exit 1; fi; \
+	done
 
 # HAND-OFF
 handoff-lp: lp-layout lp-gds
