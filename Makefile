@@ -202,10 +202,11 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # CI
-# Release 1.0's steps, then ECO 1.1's on the layout that they built. Each step's wall time goes to
-# logs/ci_times.txt.
+# Release 1.0's steps, then ECO 1.1's on the layout that they built, then release 1.2's from its
+# own synthesis. Each step's wall time goes to logs/ci_times.txt.
 CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence \
-  eco1-function eco1-mutants eco1-layout eco1-timing eco1-check-route eco1-equivalence
+  eco1-function eco1-mutants eco1-layout eco1-timing eco1-check-route eco1-equivalence \
+  lp-function lp-mutants lp-layout lp-timing lp-check-route lp-equivalence lp-spares
 ci:
 	mkdir -p $(FLOW_DIR)/logs
 	: > $(FLOW_DIR)/logs/ci_times.txt

@@ -29,6 +29,7 @@ set cluster_size 8                  ;# the library's fanout limit binds the leav
 # at every register, so the tree is built without it.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_buffer sg13g2_buf_4
+set tree_net_slew 0.22               ;# ns at the slow corner on placement estimates, for 0.4 ns routed
 # The builder spends skew on slack unless bounded, which leaves the crossings and hold to chance.
 set clock_skew 0.15
 set balance_buffer sg13g2_buf_4     ;# delays pclk to clk's insertion
@@ -47,6 +48,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Hold is repaired to 0.1 ns on estimates, of which routing takes up to 0.07 ns, and the ECO restores
 # 0.05 ns on sign-off's extraction. See the plan for the reasons.
 set hold_margin 0.1                 ;# ns at both corners, ahead of routing
+set recover_margin 0.9              ;# ns of setup that power recovery leaves every path on estimates
 set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
