@@ -128,6 +128,31 @@ lp-spares-fails:
 	    echo "check passed on $$fault"; exit 1; fi; \
 	done
 
+# POWER ANALYSIS
+# Sign-off's power of a release's final layout split by unit, category and clock gate, for the
+# workload run of its sign-off folder and for an idle run with no beams. The idle run takes a
+# generated configuration, because the design of an included file can't be replaced.
+power_split = python3 scripts/power_breakdown.py $(1) $(2) -o $(3)
+power_idle = python3 lp/idle/make_idle.py $(1) $(2) $(3)/src && \
+  signoff run $(3)/src/$(basename $(notdir $(2)))_idle.toml --only power --out $(3)/run -j $(THREADS) && \
+  $(call power_split,$(3)/run,$(4),$(3)/breakdown.txt)
+.PHONY: eco1-power lp-power power-breakdown-fails
+eco1-power: $(ECO1_FINAL).v
+	mkdir -p $(ECO1_DIR)/power
+	$(call power_split,$(ECO1_SIGNOFF_OUT),$(ECO1_FINAL).v,$(ECO1_DIR)/power/breakdown.txt)
+	$(call power_idle,$(ECO1_SRC)/model,signoff/$(TOP)_eco1.toml,$(ECO1_DIR)/power/idle,$(ECO1_FINAL).v)
+
+lp-power: $(LP_FINAL).v
+	mkdir -p $(LP_DIR)/power
+	$(call power_split,$(LP_SIGNOFF_OUT),$(LP_FINAL).v,$(LP_DIR)/power/breakdown.txt)
+	$(call power_idle,$(LP_SRC)/model,signoff/$(TOP)_lp.toml,$(LP_DIR)/power/idle,$(LP_FINAL).v)
+
+power-breakdown-fails: $(ECO1_FINAL).v
+	for input in "--instances tests/own/power_breakdown/instances_cut.tsv" "--activity tests/own/power_breakdown/activity_garbled.tcl"; do \
+	  if python3 scripts/power_breakdown.py $(ECO1_SIGNOFF_OUT) $(ECO1_FINAL).v $$input -o /dev/null; then \
+	    echo "breakdown passed with $$input"; exit 1; fi; \
+	done
+
 # HAND-OFF
 handoff-lp: lp-layout lp-gds
 	$(MAKE) --no-print-directory handoff LP_STEP=handoff ECO1_STEP=handoff HANDOFF_FROM=$(LP_FINAL) HANDOFF_DIR=$(LP_DIR)/handoff \
