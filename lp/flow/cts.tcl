@@ -78,10 +78,13 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 # Cells off the critical paths are sized down while every path keeps the recovery margin, and
-# hold is padded after that, only where an end is below its margin.
+# hold is padded after that, only where an end is below its margin. Recovery sizes down to the
+# bare slew limit, which a long scan net then broke in sign-off (0.88 ns), so the limits are
+# repaired again with the place stage's margins.
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -recover_power 100 -setup_margin $recover_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
