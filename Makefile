@@ -229,6 +229,7 @@ own-checks: $(OWN_CHECKS)
 OWN_FINAL ?= $(FINAL)
 OWN_RTL ?= $(RTL_FILES)
 TRUNK_RECORD ?= runs/clock_trunks.txt
+OWN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 # The end-of-life derate in every constraint file
 derates: $(OWN_FINAL).v
@@ -265,7 +266,7 @@ reset-outputs:
 # Scan shift through every chain of the routed netlist
 scan-shift: $(OWN_FINAL).v
 	mkdir -p $(OWN_DIR)/scan
-	python3 scripts/scan_shift_bench.py $(FLOW_DIR)/scan_chains.txt $(OWN_DIR)/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_bench.py $(OWN_CHAINS) $(OWN_DIR)/scan/scan_shift_tb.sv
 	printf '%s\n' $(SIM_MODELS) $(OWN_FINAL).v $(OWN_DIR)/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh scan_shift_tb $(OWN_DIR)/scan/files.f $(OWN_DIR)/scan/sim.log
 

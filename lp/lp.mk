@@ -113,7 +113,7 @@ signoff-lp: lp-gds lp-timing lp-equivalence
 
 lp-own-checks:
 	$(MAKE) --no-print-directory -k own-checks LP_STEP=own ECO1_STEP=own OWN_FINAL=$(LP_FINAL) OWN_RTL="$(LP_RTL)" \
-	  OWN_DIR=$(LP_DIR)/own SIGNOFF_OUT=$(LP_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_lp.txt FLOW_DIR=$(LP_FLOW)
+	  OWN_DIR=$(LP_DIR)/own SIGNOFF_OUT=$(LP_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_lp.txt OWN_CHAINS=$(LP_FLOW)/scan_chains.txt
 
 # SPARES
 # Every listed spare in the final layout, placed, inputs tied and output free, and the check
@@ -154,8 +154,21 @@ power-breakdown-fails: $(ECO1_FINAL).v
 	done
 
 # HAND-OFF
+# Release 1.1's views written from release 1.2's layout and read back, and the LEF's pins held to
+# release 1.0's, since the chip takes release 1.2 in the same place
+.PHONY: lp-lef-pins lp-lef-pins-fails
 handoff-lp: lp-layout lp-gds
-	$(MAKE) --no-print-directory handoff LP_STEP=handoff ECO1_STEP=handoff HANDOFF_FROM=$(LP_FINAL) HANDOFF_DIR=$(LP_DIR)/handoff \
-	  FLOW_DIR=$(LP_FLOW)
+	$(MAKE) --no-print-directory handoff LP_STEP=handoff ECO1_STEP=handoff HANDOFF_FROM=$(LP_FINAL) HANDOFF_DIR=$(LP_DIR)/handoff
+	$(MAKE) --no-print-directory lp-lef-pins
+
+lp-lef-pins:
+	$(MAKE) --no-print-directory handoff LP_STEP=handoff
+	python3 scripts/compare_lef_pins.py build/handoff/$(TOP).lef $(LP_DIR)/handoff/$(TOP).lef
+
+lp-lef-pins-fails:
+	mkdir -p $(LP_DIR)/faults
+	sed '0,/^ *RECT /s/^\( *RECT  *[0-9.-]* \)\([0-9.-]*\)/\1999.99/' build/handoff/$(TOP).lef > $(LP_DIR)/faults/moved_pin.lef
+	if python3 scripts/compare_lef_pins.py build/handoff/$(TOP).lef $(LP_DIR)/faults/moved_pin.lef; then \
+	  echo "pin check passed on a moved pin"; exit 1; fi
 
 endif
