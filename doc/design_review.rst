@@ -146,3 +146,49 @@ These two cases were found in the views of release 1.0 when they were read as a 
      - Shift-mode Liberty views are written at each corner, one corner a session, from the shift constraints without the driving cell, and read back with setup and hold arcs from every ``scan_in`` and a bounded clock-to-output arc on every ``scan_out``.
      - Run r08: ``make handoff`` and ``make handoff-eco1`` read back the shift views, and ``make handoff-fails`` fails on a shift view without a ``scan_out`` arc
      - fixed
+
+Release 1.2
+-----------
+
+These cases were found in the plan of release 1.2, the power recovery, before its RTL was written. Each fix is in the plan (doc/plan.rst, Release 1.2 sources) and in release 1.2's RTL and flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - P1
+     - high
+     - Lane accumulators and products gated off in the preload phase lose the last two terms of every pass, which the multiplier pipeline carries into the next preload. A search delay line held during accumulate shifts the search samples against the lanes.
+     - Each lane stage is gated on its own flag: the template leaf on the accumulate flag, the products on the multiply flag and the accumulator on the sum flag. The search delay line stays on the datapath clock.
+     - The bench's workload and sweep runs on release 1.2's RTL and on its synthesized and routed netlists in sign-off's gate-level runs (runs r10 and r11)
+     - fixed
+   * - P2
+     - high
+     - The row FIFO's skid buffer gated with ``gs_ready`` in its enable. The port arrives at 3.5 ns against a gate latch that is early by the insertion above the gate, on the block's worst path.
+     - No gate enable comes combinationally from a port. The skid and link registers keep their data-input enables, and synthesis infers no gates in release 1.2, whose inferred gates in release 1.0 took their enables from ``bf_valid`` and the AXI write ports.
+     - Sign-off setup in func at slow, gating checks included, in run r11. The worst path is ``gs_ready`` to the skid registers through their data input.
+     - fixed
+   * - P3
+     - high
+     - Clock leaves sized down for power to the 0.4 ns slew at slow read about 0.32 ns at typical, where sign-off holds register clock pins to 150 ps. sg13g2_slgcp_1 is a drive-1 cell.
+     - Every register clock pin is driven by a sg13g2_buf_4 leaf, the size that met the typical bound in release 1.0, and every gate drives buffers. Upper tree drivers whose nets read slow on placement estimates are upsized.
+     - Sign-off's clocks check and the own clock-pin slew script on release 1.2's final layout (run r11)
+     - fixed
+   * - P4
+     - high
+     - Release 1.2's edits made in rtl/ or in the flow settings. The ECO 1.1 patch then applies to other lines, release 1.0's stages run again on changed inputs, and release 1.1's [frozen] start and list of removed cells stop holding.
+     - Release 1.2 is a third tree: lp/rtl.patch on a copy of release 1.0's sources with the ECO 1.1 patches, and lp/flow/ in place of flow/'s files, with its own make include and build folder.
+     - Run r11 rebuilds releases 1.0 and 1.1 from the same checkout with their final DEFs unchanged and their rows of runs/signoff.csv unchanged
+     - fixed
+   * - P5
+     - medium
+     - New RTL redraws the mutants while the bench is locked, and the default draw caught exactly the bar of 26 of 30. A gate enable stuck at 1 is invisible at the ports.
+     - Gate enables are the load conditions that the RTL already had. Coverage and mutants ran on the first RTL change before any layout, and release 1.2 adds cases and one run, with the bench code unchanged.
+     - ``signoff run --only design,bench,coverage,mutants`` on the first change (26 of 30 and 20 of 20) and the second (27 of 30 and 20 of 20), run r10, and the release run's mutants check
+     - fixed

@@ -326,3 +326,16 @@ Sign-off does not measure everything above. Our own scripts cover the rest:
 - The trunk record and the TopMetal2 spacing.
 - A scan shift simulation through every chain, and a four-state simulation in which no control output is unknown after reset.
 - The read-back of the hand-off views (LEF, Liberty at each corner, both netlists, SPEF at each corner and both modes' SDC), by ``make handoff``.
+
+Release 1.2 sources
+-------------------
+
+Release 1.2 is a new implementation of the block for lower power, with release 1.1's function, testbench, outline and pins. We keep it as a third tree beside the two released ones:
+
+- Its RTL is release 1.0's rtl/ with the ECO 1.1 patches applied and then lp/rtl.patch, in a copy under build/lp/src. ``make lp-rtl-diff`` writes build/lp/rtl.diff, the readable diff of release 1.2's RTL against release 1.1's.
+- Its testbench, model and cases are release 1.1's, built in the copy as release 1.1 builds them. lp/make_cases.py adds four cases with release 1.1's model, and lp/runs.txt the run that plays them.
+- Its layout runs the stage scripts of flow/ with the files of lp/flow/ in their place: its settings, its place stage with the spare cells and its clock tree stage. The make include is lp/lp.mk and the build folder build/lp.
+
+The reason is that releases 1.0 and 1.1 must still be built and signed off from the same checkout with their final layouts unchanged. Release 1.1 is a patch on rtl/, and its layout starts from release 1.0's final database with a list of removed cells that holds only for that database. An edit of rtl/ would change what the ECO 1.1 patch applies to, and an edit of rtl/ or flow/settings.tcl would make release 1.0's stages run again on changed inputs and move both released layouts. Each stage of the flow is redone only when the content of one of its inputs changes, and none of release 1.2's files is an input of releases 1.0 and 1.1.
+
+Release 1.2 gates its clocks in the RTL only, with enables that the RTL already has as load conditions, so synthesis infers no gates there (release 1.0's inferred gates took their enables from ``bf_valid`` and the AXI write ports). No gate enable comes combinationally from a port. The row FIFO's skid and link registers keep their data-input enables, so ``gs_ready`` stays in their data path.

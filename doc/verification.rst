@@ -213,3 +213,162 @@ Two hand-made mutants of the patched converter were run through the bench from s
 - the clamp without the carry out of bit 31 (beam 5 reads 0000 where fffe is expected)
 
 Gate-level simulation, equivalence and the layout checks of ECO 1.1 are run by its sign-off configuration, and their results are in its run record.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function, testbench, model and cases, and changes the RTL only where a register bank takes a gated clock. The testbench code is locked for this release, so we added cases and one run and changed nothing in tb/ or in the ECO 1.1 bench patch. Each gate's enable is the load condition that the register already had, and a register under a gate loads on every edge of its gated clock. The lane stages are gated on their own flags, and the search delay line stays on the datapath clock, so the workload, sweep and overlap cases see every term of every pass.
+
+Runs on release 1.2's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Run
+     - RTL
+     - Result
+   * - design, bench, coverage, mutants
+     - first change: lane, broadcast, peak search and correlator gates
+     - PASS, 10 of 10 runs, lines 98.9 %, branches 95.9 %, mutants 26 of 30 and 20 of 20
+   * - design, bench, coverage, mutants
+     - second change: memory captures, tags and beam context, with the added run
+     - PASS, 11 of 11 runs, lines 99.3 %, branches 96.2 %, mutants 27 of 30 and 20 of 20
+   * - mutants, seed 2
+     - second change
+     - PASS, 26 of 30 and 19 of 20
+   * - mutants, seed 3
+     - second change
+     - PASS, 26 of 30 and 19 of 20
+
+The first change ran before any layout (sign-off run lp_first_mutants), the second as sign-off run lp_mutants2, and the seeded draws as lp_mutants_seed2 and lp_mutants_seed3. The default draw's survivors on the second change are ``count_down`` and ``group_first`` without their resets, argued under Mutants above, and a clock gate's test pin stuck at 1.
+
+The new survivors in gated logic are all of one kind. With a gate's test pin stuck at 1 or inverted, the gate stays open in the functional mode and its registers load on every edge. The registers behind the lane product gates and the lane group gates hold only values that no later stage reads while their flag is low: a product is added only with the sum flag of the next cycle, and the search delay line is filled again from the echo memories at the start of every pass. No port shows such a mutant, and sign-off sets it aside only when it can show that the test pin alone changed, which it could not finish on the lanes.
+
+New cases
+~~~~~~~~~
+
+The new cases are written by release 1.2's case generator, which imports the model and case builder of the release whose model folder it is given and adds its own cases to them:
+
+.. code-block:: text
+
+   python3 lp/make_cases.py build/lp/src/model OUT_DIR
+
+The model checks each case under the four timing profiles, as it does the 1.1 cases, and each case carries checks on the outcome that it relies on. Sizes are for 64 lanes, and cycles include the 2,000 idle cycles at the end.
+
+============= ======= ======= ===== ===================================================================
+Case          Samples Cycles  Beams Covers
+============= ======= ======= ===== ===================================================================
+abandon       7,484   10,622  10    A beam that claims set 0 from an idle start and is cut short, then
+                                    nine back-to-back beams that need both sets
+backlog       3,840   14,210  5     Two beams on row 0, then three back-to-back beams on row 168. The
+                                    first of these waits for 41 retirements while the other two finish
+                                    correlating behind it.
+encoder_reset 0       2,933   0     ``rst_n`` with FILTER 3 and PITCH 600, two counts down into row
+                                    0xFFFF at count 599, an index at position -2, three counts up
+peaks         3,840   7,624   5     Equal values from lag 16 with lag 16 masked, equal values from lag
+                                    65, lag 63 three codes under a plateau from lag 64, correlation 1
+                                    masked at every lag, and peaks at lag 61 with the echo at the end
+                                    of the template
+============= ======= ======= ===== ===================================================================
+
+The ties and steps of the peaks case come from rectangles without noise, which give exact correlation values. The encoder_reset case waits 612 cycles after its reset, because the end of a case waits only for idle outputs and GRID_READY needs the 512-cycle grid clear.
+
+All four cases are played in one new run, the eleventh of the bench:
+
+.. code-block:: text
+
+   +test=abandon,backlog,encoder_reset,peaks +seed=6
+
+As for the other runs, ``+case_dir`` is added where the cases are generated.
+
+Survivors
+~~~~~~~~~
+
+Line numbers are those of the release 1.1 sources. Numbers from 90 up belong to the draw in control logic.
+
+==== ====== ========================== ========================================================= ==============================
+Seed Number Place                      Mutant                                                    Answer
+==== ====== ========================== ========================================================= ==============================
+2    2      buffer_sets.sv:143         An abandoned beam no longer frees set 0                   abandon
+2    5      grid.sv:119                ``band_start`` held at 0                                  Argued (1)
+2    8      status_block.sv:59         ``tracking`` stuck at 1                                   Open (2)
+2    19     grid_ram.sv:40             Read flag of grid bank 3 inverted                         Argued (3)
+2    26     peak_search.sv:114         Equal test of boundary 17 inverted in ``above_left``      peaks, tie from lag 16
+2    30     peak_search.sv:267         Bit 3 of ``previous_last`` stuck at 1                     peaks, step at lag 64
+2    91     converter.sv:146           ``beam_q`` loaded in every state but DIFFERENCE           backlog
+2    92     encoder.sv:134             Bit 9 of the last count stuck at 0 on a count down        encoder_reset
+2    94     correlator.sv:154          ``job_loaded`` inverted                                   Argued (4)
+2    97     lane.sv:27                 ``multiply_valid`` of lane 60 stuck at 1                  peaks, peak at lag 61
+3    0      template_broadcast.sv:73   ``group_accumulate`` without its reset                    Argued (5)
+3    2      glitch_filter.sv:34        Bit 1 of channel A's count stuck at 0 before its level    encoder_reset
+3    16     event_output.sv:39         ``ev_amplitude`` without its reset                        Argued (6)
+3    17     status_block.sv:76         Bit 22 of ENC_INDEX_POSITION stuck at 0                   encoder_reset
+3    29     peak_search.sv:254         Found flag of correlation 1's peak stuck at 1             peaks, correlation 1 masked
+3    30     correlator.sv:92           ``pass[1]`` inverted in the pass increment                Argued (7)
+3    31     peak_search.sv:164         Lower candidate test of pair 1 inverted                   peaks, tie from lag 65
+3    91     converter.sv:172           ``flat_q`` loaded in every state but MAGNITUDE            Argued (8)
+==== ====== ========================== ========================================================= ==============================
+
+The caught mutants had survived for these reasons, which the new cases remove:
+
+- Set 0 after a cut. The cut beams of the drops case hold set 1, or are followed by beams that need only one set. In the abandon case, every second back-to-back beam finds no free set once set 0 is lost.
+- Ties and steps at the pass edges. The flat top of the overlap case lies on pair 19 and lane 36. The peaks case puts a tie on lane 17 with the lag below it masked, a tie on pair 1 (lags 1, 2, 65, 66, 129 and 130), and a step of 3 codes from lag 63 to lag 64, where 8 more at lag 63 moves the peak.
+- A result that waits in the converter. ``beam_q`` picks up the next beam's number only when the correlator hands over another context during the conversion, which needs two more beams to finish correlating behind a waiting result. In the backlog case, the second beam's result lands in the third beam's cell.
+- Encoder ranges. The earlier cases use a PITCH of 5 or less, indexes at small positive positions and resets the clk domain with FILTER 0. The encoder_reset case reaches bit 9 of the last count, bit 22 of the index position and a filter that must count to 3 before its first level.
+- No candidate in correlation 1. With all lags masked the search finds nothing, and a stuck found flag passes the lag that the search held (255) to the converter. The case sets a QUALITY_THRESHOLD that any value passes, so the false peak reaches the reading.
+- Lane 60 after its pass. A lane that accumulates on every cycle adds the last template sample times the passing search samples. That sample is noise in every earlier case, and the product was too small to move a fit. With the echo at the end of the template it moves the left neighbour of the peak at lag 61.
+
+These are the first errors of the mutants' runs, in the scratch runs of seed 2 (the first six) and seed 3 on release 1.1's RTL:
+
+.. code-block:: text
+
+   ERROR cycle 10675, case abandon: row 0000 (exp line 12), beam 2: expected 164e, seen ffff at cycle 8675
+   ERROR cycle 40005, case peaks: row 0000 (exp line 7), beam 40: expected 147c, seen 1499 at cycle 38005
+   ERROR cycle 40005, case peaks: row 0000 (exp line 7), beam 42: expected 1734, seen 170d at cycle 38005
+   ERROR cycle 30829, case backlog: row 00a8 (exp line 175), beam 20: expected 17bf, seen ffff at cycle 28829
+   ERROR cycle 32175, case encoder_reset: register 024 (exp line 12) reads 0000ffff, expected 00000000
+   ERROR cycle 40005, case peaks: row 0000 (exp line 7), beam 44: expected 172f, seen 1729 at cycle 38005
+   ERROR cycle 32157, case encoder_reset: register 020 (exp line 11) reads 00000000, expected 00000001
+   ERROR cycle 32193, case encoder_reset: register 028 (exp line 13) reads ffbffffe, expected fffffffe
+   ERROR cycle 40005, case peaks: row 0000 (exp line 7), beam 43: expected 2900, seen 2090 at cycle 38005
+   ERROR cycle 40005, case peaks: row 0000 (exp line 7), beam 41: expected 1751, seen 1760 at cycle 38005
+
+The remaining survivors are argued as follows. Sign-off's proof settled none of them.
+
+1. ``band_start`` only keeps a FLUSH going when a result starts a new band in the cycle after the FLUSH has cleared the band. Held at 0, the FLUSH ends in that cycle and the new band waits for the next FLUSH, which is what the design does when that result reaches the grid one cycle later. The interface fixes the correlator time but leaves the conversion and retirement latencies to the design, so no port sequence that it allows tells the two apart.
+2. With ``tracking`` stuck at 1, the first edge after ``rst_n`` replays each command toggle that is set. The count and sticky clears act on registers that are already 0, and a replayed FLUSH completes at once, because it finds an empty band and no beam in flight. FLUSH_BUSY is then high for one ``clk`` cycle just after the release, which a STATUS or CTRL read accepted at that ``pclk`` edge would see. A case reads registers only while it polls after its FLUSH and at its end, and the reset tests read only ENC_POSITION, ENC_ROW and ID close to a release, so the locked testbench cannot place that read. This survivor stays open.
+3. With its read flag inverted, bank 3 captures the macro output in every cycle but the second after a read. The macro output changes only at a read, and a read is never followed by another in the next cycle. The capture register therefore takes the new word one cycle early and otherwise the same word again. The grid uses the register only at step 3 of an update and from WORD_SEND of a retirement, when both designs hold the same word.
+4. As for the job flag of the lag-mask bounds under Mutants above. Inverting the register also loads the bounds from reset until the first job, and no pass reads them then.
+5. A stale accumulate flag can outlast ``rst_n``, because the tree's clock stops with its gate enable. At the first clock edges of the next job it makes the lanes of one group add a product, long before the first template sample of the pass. That sample carries the first flag, which restarts each accumulator from 0, and the values that the peak search reads are therefore unchanged.
+6. ``ev_amplitude`` keeps the last amplitude through ``rst_n`` instead of returning to 0. The output register loads at each event, and each event therefore carries its amplitude in both designs. The interface gives the payload a value only with ``ev_valid``, and its Resets section asks only that ``ev_valid`` is low in reset. The testbench reads the payload only with ``ev_valid``.
+7. At 64 lanes a beam has three passes, and the inverted bit numbers the middle pass 3 instead of 1. The pass number is compared only with 0 and 2, so the first and last passes, the beam end and the release of the set fall in the same cycles.
+8. ``flat_q`` is then loaded in every cycle of the converter's unit clock but MAGNITUDE. The curvature is final from the end of CURVATURE, and DIVIDE lasts at least one cycle. The flag therefore holds the test of the final curvature when SPACING reads it.
+
+The release 1.2 draws repeat these survivors wherever the RTL is unchanged, with line numbers moved by the gates above them.
+
+Runs on release 1.1's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To judge the new cases on the draws that found the survivors, we ran them in a scratch configuration whose design description names the release 1.1 RTL and testbench, with the eleventh run and the new cases added. Each draw lists the same mutants as before.
+
+======================= ================================== ==================================
+Draw                    Before (release 1.1's bench)       With the added run
+======================= ================================== ==================================
+Default, all modules    26 of 30 (eco1_mutants)            26 of 30
+Default, control        19 of 20 (eco1_mutants)            19 of 20
+Seed 2, all modules     24 of 30 (eco1_mutants_seed2)      27 of 30
+Seed 2, control         16 of 20 (eco1_mutants_seed2)      19 of 20
+Seed 3, all modules     23 of 30 (eco1_mutants_seed3)      27 of 30
+Seed 3, control         19 of 20 (eco1_mutants_seed3)      19 of 20
+======================= ================================== ==================================
+
+The bars are 26 of 30 and 14 of 20. The default draw keeps its survivors 14, 15, 18, 20 and 107, and its mutant 93 is now caught where it hung before. Both count as caught. Together the eleven runs take 2.4 s of simulation (0.15 s for the new run), and the bench check takes 17 s with its build, against the bound of 40 s.
+
+Not checked
+~~~~~~~~~~~
+
+- Survivor 8 of seed 2 (``tracking`` stuck at 1) stays open, as argued above. A bench change would catch it: a STATUS read accepted at the first ``pclk`` edge after ``rst_n`` is released, which the locked bench never places.
+- The arguments are not proofs, and sign-off's proof settled none of them.
+- A gate enable stuck at 1 behind a register whose RTL load condition was kept (the running peak's ``take``, the close gate's pass test) cannot be seen at the ports. Sign-off proves such mutants equivalent where its proof finishes.

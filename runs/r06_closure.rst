@@ -71,6 +71,8 @@ The worst paths in sign-off's reports (build/signoff/full/timing)::
                               0.1543    0.9696   library hold time
                                             0.0880   slack (MET)
 
+The shift path above is a recovery check, which sign-off's setup report holds beside the data checks. The worst data setup in shift is +2.866 ns, from ``prst_n`` (run r08).
+
 The project's own scripts on the same layout and the command's parasitics:
 
 - derates in every SDC: pass;

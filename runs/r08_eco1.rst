@@ -65,11 +65,12 @@ Figure                          Release 1.0                      Release 1.1
 =============================== ================================ ================================
 Setup, func, slow corner        +0.869 ns                        +0.867 ns, ``gs_ready`` to ``u_row_fifo.skid_row[42]``
 Setup, shift, slow corner       +2.866 ns                        +2.878 ns, ``prst_n`` to ``u_front_end.beam_context[55]``
+Recovery, shift, slow corner    +1.732 ns                        +1.732 ns, ``rst_n`` to ``u_front_end.u_buffer_sets.head_context[3]``
 Hold, func and shift, fast      +0.088 ns                        +0.088 ns, ``u_grid.bank_enable[1]`` to an SRAM's A_REN
 Hold, func and shift, slow      +0.261 ns                        +0.261 ns
 =============================== ================================ ================================
 
-Run r06 recorded +1.732 ns of shift setup on a path from ``rst_n`` for the same release 1.0 layout, whose DEF is byte for byte the one timed here, and with the same constraints. The project's files do not explain the difference, and we did not find its cause. Every other figure of release 1.0 agrees with r06.
+The shift setup row above is sign-off's data setup item alone. Run r06 recorded +1.732 ns as the shift setup of the same layout, and that is the recovery check of sign-off's shift report at the slow corner, from ``rst_n`` to the reset pin of ``u_front_end.u_buffer_sets.head_context[3]``. Sign-off's figure for the shift setup slack is the least of its setup, recovery and output items, 1.732 ns for both releases. No input changed between the runs: the shift report is the same byte for byte in the r06 and r08 clones and in a later run of the slack check on the same DEF, all with sign-off 1.6d. An earlier version of this record said that the two runs differed and that the cause was not found, which was wrong. Every other figure of release 1.0 agrees with r06.
 
 The project's own scripts on release 1.1's layout all passed: derates (13 items), clock-pin slew (0.264 ns worst at slow, 0 of 15,114 pins over 0.4 ns), the trunk record (runs/clock_trunks_eco1.txt, 437 nets, 0 pieces off the rule), TopMetal2 spacing, the four-state reset check on the patched RTL and scan shift through all 32 chains of the routed netlist. ``make handoff-eco1`` read back every view of release 1.1 (124 items).
 

@@ -31,3 +31,19 @@ virden_ctm_eco1,setup_slack_ns,0.866849
 virden_ctm_eco1,synth_cells,98392
 virden_ctm_eco1,timed_endpoints,50545
 virden_ctm_eco1,wire_length_um,5.71018e+06
+virden_ctm_lp,bench_beam_cycles,768
+virden_ctm_lp,bench_event_latency_cycles,5
+virden_ctm_lp,cell_area_um2,1.63762e+06
+virden_ctm_lp,core_area_um2,3.97493e+06
+virden_ctm_lp,die_area_um2,4.15458e+06
+virden_ctm_lp,excepted_endpoints,5058
+virden_ctm_lp,exceptions,14
+virden_ctm_lp,hold_slack_ns,0.090753
+virden_ctm_lp,max_delays_ns,7.692
+virden_ctm_lp,multicycles,3
+virden_ctm_lp,period_ns,7.692
+virden_ctm_lp,power_mw,89.3576
+virden_ctm_lp,setup_slack_ns,0.400754
+virden_ctm_lp,synth_cells,84968
+virden_ctm_lp,timed_endpoints,50761
+virden_ctm_lp,wire_length_um,5.23386e+06
