@@ -85,9 +85,14 @@ lp-timing: lp-layout
 lp-gds: lp-layout
 	$(call lp_make,gds)
 
+# The clock gates in one colour and the spare cells in the other, over the whole die and zoomed
 lp-pictures: lp-layout
 	$(call lp_make,pictures)
 	$(call lp_make,pictures-routed)
+	mkdir -p $(LP_FLOW)/pictures/gates
+	{ grep -o '^ *- [^ ]* sg13g2_slgcp_1' $(LP_FINAL).def | awk '{ print "register", $$2 }'; \
+	  awk '$$1 == "spare" { print "cell", $$2 }' $(LP_FLOW)/reports/spares.txt; } > $(LP_FLOW)/pictures/gates/cells.txt
+	$(call draw,$(LP_FINAL).def,$(LP_FLOW)/pictures/gates,PICTURE_CHANGED=$(LP_FLOW)/pictures/gates/cells.txt)
 
 lp-check-route: lp-timing
 	tclsh flow/check_route.tcl $(TOP)_lp $(LP_FLOW)/reports/route_summary.txt $(LP_FLOW)/reports/final_timing.txt signoff/pending
