@@ -172,7 +172,7 @@ These cases were found in the plan of release 1.2, the power recovery, before it
      - high
      - The row FIFO's skid buffer gated with ``gs_ready`` in its enable. The port arrives at 3.5 ns against a gate latch that is early by the insertion above the gate, on the block's worst path.
      - No gate enable comes combinationally from a port. The skid and link registers keep their data-input enables, and synthesis infers no gates in release 1.2, whose inferred gates in release 1.0 took their enables from ``bf_valid`` and the AXI write ports.
-     - Sign-off setup in func at slow, gating checks included, in run r11. The worst path is ``gs_ready`` to the skid registers through their data input.
+     - Sign-off setup in func at slow in run r11: the worst path is ``gs_ready`` to the skid registers through their data input (+0.401 ns), and the worst gate enable has +2.41 ns at the gates' GATE pins
      - fixed
    * - P3
      - high

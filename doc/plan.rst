@@ -332,7 +332,7 @@ Release 1.2 sources
 
 Release 1.2 is a new implementation of the block for lower power, with release 1.1's function, testbench, outline and pins. We keep it as a third tree beside the two released ones:
 
-- Its RTL is release 1.0's rtl/ with the ECO 1.1 patches applied and then lp/rtl.patch, in a copy under build/lp/src. ``make lp-rtl-diff`` writes build/lp/rtl.diff, the readable diff of release 1.2's RTL against release 1.1's.
+- Its RTL is release 1.0's rtl/ with the ECO 1.1 patches applied and then lp/rtl.patch, in a copy under build/lp/src. lp/rtl.patch is therefore the diff of release 1.2's RTL against release 1.1's, and ``make lp-rtl-diff`` writes the same diff from the two built copies into build/lp/rtl.diff.
 - Its testbench, model and cases are release 1.1's, built in the copy as release 1.1 builds them. lp/make_cases.py adds four cases with release 1.1's model, and lp/runs.txt the run that plays them.
 - Its layout runs the stage scripts of flow/ with the files of lp/flow/ in their place: its settings, its place stage with the spare cells and its clock tree stage. The make include is lp/lp.mk and the build folder build/lp.
 

@@ -1,5 +1,5 @@
 r06: closure with the trunk record, the ECO stage and the hand-off views
-=======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` then ``make handoff`` ran on a fresh clone of commit ffa53b2, with build/ empty. They took 1,202 s and 25 s. The run rebuilt the block from synthesis through the ECO stage to GDS, ran the whole sign-off in both modes, then the project's own scripts, and recorded the figures in runs/signoff.csv. The final DEF came out byte for byte as the one built in the working tree.
 

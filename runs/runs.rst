@@ -14,6 +14,9 @@ r05   92990a8    64    sign-off  +0.850    0         +0.044         0        0  
 r06   ffa53b2    64    sign-off  +0.869    0         +0.088         0        0     1.72 mm2    65.0 %
 r07   b612f1d    64    release   +0.869    0         +0.088         0        0     1.72 mm2    65.0 %
 r08   127fd06    64    ECO 1.1   +0.867    0         +0.088         0        0     1.72 mm2    65.0 %
+r09   d5a16a9    64    power     +0.867    0         +0.088         0        0     1.72 mm2    65.0 %
+r10   59fe90a    64    sign-off  +0.401    0         +0.091         0        0     1.64 mm2    63.0 %
+r11   78c41b2    64    release   +0.401    0         +0.091         0        0     1.64 mm2    63.0 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -26,3 +29,6 @@ Records:
 - r06_closure.rst: trunk reroute, ECO stage, hand-off views and the closing sign-off from a fresh clone (SIGNOFF PASS, every own script passing).
 - r07_release.rst: release 1.0 from a fresh clone with the release bars (SIGNOFF PASS), and the hand-off views.
 - r08_eco1.rst: ECO 1.1 on release 1.0's routed database, its sign-off (SIGNOFF PASS) and release 1.1 from a fresh clone with the release bars, with both releases' hand-off views.
+- r09_power_analysis.rst: release 1.1's power by unit, category and clock gate, at the workload and idle, and the levers for release 1.2.
+- r10_lp_implementation.rst: release 1.2's RTL gating, clock tree and power recovery, each judged by sign-off's power check on the routed layout.
+- r11_release_1v2.rst: release 1.2's recorded sign-off (SIGNOFF PASS, 89.36 mW) and the release run of all three releases from one fresh clone.

@@ -2,9 +2,9 @@
 
 VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspection ASIC. It takes beamformed A-scans on its west edge, finds the interface echo of each beam, captures three backwall echoes, measures their spacing by cross-correlation over 192 lags in an array of 64 lanes, and keeps the smallest thickness per cell of a rolling grid of 128 encoder rows by 64 beams. Completed rows stream out on the east edge. It is one flat block, `virden_ctm`, on IHP SG13G2 at 130 MHz, with 12 SRAM macros.
 
-![Routed layout](runs/pictures/r06_routed_wires_small.png)
+![Routed layout](runs/pictures/r11_routed_wires_small.png)
 
-The picture shows the routed block of run r06 with its signal and clock wires, without the power grid. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band.
+The picture shows the routed block of release 1.2 (run r11) with its signal and clock wires, without the power grid. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band. Releases 1.0 and 1.1 keep the same outline, pins and macro places (runs/pictures/r06_routed_wires.png).
 
 ## Releases
 
@@ -12,51 +12,53 @@ The picture shows the routed block of run r06 with its signal and clock wires, w
 |---|---|---|---|
 | 1.0 | b612f1d (tag v1.0) | the block as specified, thickness truncated, ID version 1 | `make signoff` |
 | 1.1 | 127fd06 (tag v1.1) | ECO 1.1 on release 1.0's routed database: thickness rounded to nearest, ID version 2 (0x5643_0240), nothing else changed | `make signoff-eco1` |
+| 1.2 | 78c41b2 (tag v1.2) | power recovery: release 1.1's function and testbench in a new implementation with clock gates in the RTL, release 1.0's outline and pins, 89.4 mW at the workload | `make signoff-lp` |
 
-Both releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 127fd06 ran `make signoff`, `make handoff`, then `make signoff-eco1 SIGNOFF_FLAGS=--release` and `make handoff-fails` (run r08). The sign-off command ended **SIGNOFF PASS** for `virden_ctm` (30 checks, the record check among them) and at the release bars for `virden_ctm_eco1` (31 checks), every one of the project's own scripts passed on each release's layout, and every hand-off view of both releases was read back. Release 1.0's rows of runs/signoff.csv are unchanged, and its final DEF is r06's byte for byte.
+All three releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 78c41b2 ran `make signoff`, `make signoff-eco1` and `make signoff-lp SIGNOFF_FLAGS=--release` one after the other (run r11). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1` and `virden_ctm_lp`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 and 1.2 was read back. The rows of runs/signoff.csv of releases 1.0 and 1.1 are unchanged, and their final DEFs are r06's and r08's byte for byte.
 
-Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1).
+Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Release 1.2 is a third tree: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and lays it out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` in their place (doc/plan.rst, Release 1.2 sources).
 
 ## Targets and results
 
-Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07 and r08 rebuilt byte for byte. Release 1.1's come from its recorded run in r08.
+Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08 and r11 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, and release 1.2's from its recorded run and its release run in r11.
 
-| Target | Requirement | Release 1.0 (r06) | Release 1.1 (r08) | State |
-|---|---|---|---|---|
-| clk, slow corner with the 7 % end-of-life derate | 7.692 ns | setup WNS +0.869 ns, TNS 0 (func); +2.866 ns (shift, r08, where r06 read +1.732 ns) | +0.867 ns, TNS 0 (func); +2.878 ns (shift) | met |
-| Hold, slow and fast corner | >= 0 | +0.261 ns slow, +0.088 ns fast | +0.261 ns slow, +0.088 ns fast | met |
-| Beam throughput | 2 x P x (64 + LANES) = 768 cycles at 64 lanes | 768 cycles, no beam dropped | 768 cycles | met |
-| Gate event latency | <= 6 cycles | 5 cycles | 5 cycles | met |
-| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,861 placed and routed | 98,392 synthesized, 112,005 placed and routed | met |
-| Outline | rectangle 2:1, long axis west-east | 2882.56 x 1441.28 um, 4.155 mm2 | the same, kept by the ECO | met, frozen |
-| Utilization on the floorplan | 62 % | 62.0 % (65.0 % routed) | 65.0 % routed | met |
-| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.264 ns worst at slow | no violation; clock pins 0.264 ns | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, TopMetal1 and TopMetal2 power only | the same | met |
-| Static IR drop | 2 % per rail | 0.130 % VDD, 0.141 % VSS | 0.130 % VDD, 0.141 % VSS | met |
-| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets, 0 pieces off the rule (runs/clock_trunks.txt) | 437 nets, 0 off the rule (runs/clock_trunks_eco1.txt) | met |
-| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | met |
-| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 19 of 20 mutants caught | the same counts on the patched RTL and bench | met |
-| ECO changes | bounds of the ECO's own configuration | | 205 cells added (at most 220), 61 removed (at most 61), 0 moved (at most 0), 487 nets rerouted (at most 520), [frozen] ports, pins, pin order, outline, clock tree and placement unchanged | met |
-| Power at the sustained workload | reported | 118.4 mW at the typical corner (estimate, zero-delay activity) | 118.4 mW | reported |
+| Target | Requirement | Release 1.0 (r06) | Release 1.1 (r08) | Release 1.2 (r11) | State |
+|---|---|---|---|---|---|
+| clk, slow corner with the 7 % end-of-life derate | 7.692 ns | setup WNS +0.869 ns, TNS 0 (func); +1.732 ns (shift, recovery from `rst_n`; data setup +2.866 ns) | +0.867 ns, TNS 0 (func); +1.732 ns (shift; data setup +2.878 ns) | +0.401 ns, TNS 0 (func); +1.642 ns (shift, recovery; data setup +1.885 ns) | met |
+| Hold, slow and fast corner | >= 0 | +0.261 ns slow, +0.088 ns fast | +0.261 ns slow, +0.088 ns fast | +0.257 ns slow, +0.091 ns fast | met |
+| Beam throughput | 2 x P x (64 + LANES) = 768 cycles at 64 lanes | 768 cycles, no beam dropped | 768 cycles | 768 cycles | met |
+| Gate event latency | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | met |
+| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,861 placed and routed | 98,392 synthesized, 112,005 placed and routed | 84,968 synthesized, 101,241 placed and routed, 816 of them spare cells and their ties | met |
+| Outline | rectangle 2:1, long axis west-east | 2882.56 x 1441.28 um, 4.155 mm2 | the same, kept by the ECO | the same, with every pin as in 1.0 ([frozen] ports, pins, pin order, outline) | met, frozen |
+| Utilization on the floorplan | 62 % | 62.0 % (65.0 % routed) | 65.0 % routed | 62.0 % (63.0 % routed) | met |
+| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.264 ns worst at slow | no violation; clock pins 0.264 ns | no violation; clock pins 0.337 ns worst at slow, register clock pins 94 ps at typical | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, TopMetal1 and TopMetal2 power only | the same | the same | met |
+| Static IR drop | 2 % per rail | 0.130 % VDD, 0.141 % VSS | 0.130 % VDD, 0.141 % VSS | 0.128 % VDD, 0.088 % VSS | met |
+| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets, 0 pieces off the rule (runs/clock_trunks.txt) | 437 nets, 0 off the rule (runs/clock_trunks_eco1.txt) | 763 nets, 0 off the rule (runs/clock_trunks_lp.txt) | met |
+| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | met |
+| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 19 of 20 mutants caught | the same counts on the patched RTL and bench | 11 runs pass, 99.3 % lines and 96.2 % branches, 27 of 30 and 20 of 20 caught | met |
+| ECO changes | bounds of the ECO's own configuration | | 205 cells added (at most 220), 61 removed (at most 61), 0 moved (at most 0), 487 nets rerouted (at most 520), [frozen] ports, pins, pin order, outline, clock tree and placement unchanged | | met |
+| Power at the sustained workload | reported for 1.0 and 1.1; at most 100.0 mW for 1.2 | 118.4 mW at the typical corner (estimate, zero-delay activity) | 118.4 mW, 33.4 mW idle (r09) | 89.4 mW, 12.3 mW idle | met |
 
-Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The kit's extra DRC rules and its density rules are not run, as the sign-off configurations state for a die of this size.
+Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The kit's extra DRC rules and its density rules are not run, as the sign-off configurations state for a die of this size. The shift figures are sign-off's, the least of its setup, recovery and output checks in that mode. Earlier versions of this table gave the data setup item alone for release 1.0 and called it a change from r06, which was wrong (run r08 now says why).
 
 ## RTL freeze
 
-The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um2 and the macro area 868,149 um2, so 62 % utilization needs a core of 3.972 mm2, which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes it only through the patches in `eco/eco1/`, applied to a copy.
+The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um2 and the macro area 868,149 um2, so 62 % utilization needs a core of 3.972 mm2, which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 and 1.2 change it only through patches (`eco/eco1/`, `lp/rtl.patch`), applied to copies.
 
 ## Open items
 
 `signoff/pending` is empty. What remains is listed here and in the documents:
 
-- Five mutants survive in the default draw, four over all modules and one in control logic, in both releases. doc/verification.rst (Mutants) argues for each why no port can show it under the interface specification. Draws with seeds 2 and 3, run on release 1.1 to look for mutants in the changed logic, catch only 24 and 23 of 30 over all modules. Their survivors lie in logic that both releases share, and they are not argued (doc/verification.rst, Release 1.1).
+- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. With release 1.2's added run all three draws meet the bar on release 1.1's and 1.2's RTL. Survivor 8 of seed 2 (`tracking` stuck at 1) can be shown only by a STATUS read at the first `pclk` edge after `rst_n`, which the locked testbench never places, and stays open.
+- Release 1.2 leaves 1,483 flip-flops ungated, which take 8.0 mW at the workload (r11): 3.9 mW in the status block, encoder, register block and row FIFO and 2.4 mW in the front end. The register block's loads come straight from the AXI write ports and the row FIFO's skid and link registers' from `gs_ready`, and no gate enable may come from a port. The status counters change on many conditions, and we did not gate them.
+- Release 1.2's clock trunks are 35 % longer than release 1.0's (162.8 mm against 120.8 mm), because every gate takes a trunk. Its clock power fell by gating alone.
 - The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
 - The LVS netlists of the hand-off are not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
-- The table of cases in tests/cases/README.rst predates the last cases of release 1.0 and lacks release 1.1's rounding case.
 
 ## Hand-off
 
-`make handoff` builds the views that chip integration needs into `build/handoff/` from release 1.0's layout, and `make handoff-eco1` builds them into `build/eco1/handoff/` from release 1.1's, and each reads every view back: the final GDS, a LEF abstract, Liberty of the functional and the shift mode at the slow (derated), typical and fast corners, the routed netlist without fill and one with supply connections, SPEF from sign-off's extraction at each corner, and each mode's SDC. doc/integration.rst gives the pins, supply straps, clocks, budgets, scan chains, power and corners that go with them. No view is committed.
+`make handoff` builds the views that chip integration needs into `build/handoff/` from release 1.0's layout, `make handoff-eco1` builds them into `build/eco1/handoff/` from release 1.1's and `make handoff-lp` into `build/lp/handoff/` from release 1.2's, and each reads every view back: the final GDS, a LEF abstract, Liberty of the functional and the shift mode at the slow (derated), typical and fast corners, the routed netlist without fill and one with supply connections, SPEF from sign-off's extraction at each corner, and each mode's SDC. doc/integration.rst gives the pins, supply straps, clocks, budgets, scan chains, power and corners that go with them. `make handoff-lp` also holds release 1.2's LEF pins to release 1.0's. No view is committed.
 
 ## Building and testing
 
@@ -64,17 +66,22 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL |
+| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check |
 | `make signoff` | release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make signoff-eco1` | release 1.1: builds release 1.0's layout, applies the ECO patches to a copy and synthesizes it, runs the ECO stages on release 1.0's final database, then its whole sign-off, the own scripts on its layout and `make handoff-eco1` |
+| `make signoff-lp` | release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and `make handoff-lp` |
+| `make lp-power`, `make eco1-power` | sign-off's power of release 1.2 or 1.1 split by unit, category and clock gate, for the workload and for an idle run with no beams (`build/lp/power/`, `build/eco1/power/`) |
+| `make lp-rtl-diff` | `build/lp/rtl.diff`, release 1.2's RTL against release 1.1's |
+| `make lp-pictures` | release 1.2's layout pictures, and its clock gates and spare cells drawn over the die (`build/lp/flow/pictures/`) |
+| `make lp-spares`, `make lp-spares-fails`, `make power-breakdown-fails` | the spare cell check on release 1.2's layout and on damaged inputs, and the power split failing on damaged inputs |
 | `make function` | `signoff run --only lock,design,bench` |
 | `make` | synthesis to routing, reports, pictures, floorplan and route checks, early sign-off, equivalence |
-| `make handoff`, `make handoff-eco1`, `make handoff-fails` | the hand-off views of each release with their read-back, and the read-back failing on damaged views |
+| `make handoff`, `make handoff-eco1`, `make handoff-lp`, `make handoff-fails` | the hand-off views of each release with their read-back, and the read-back failing on damaged views |
 | `make eco1-layout`, `make eco1-report`, `make eco1-pictures` | ECO 1.1's layout, its report (`build/eco1/flow/reports/eco1.txt`) and pictures of its changed cells |
 | `make check-floorplan-fails`, `make check-route-fails` | plant faults and show the checks failing on each |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
-CI leaves to `make signoff-eco1` what it leaves to `make signoff` for release 1.0: the GDS, the whole sign-off (gate-level simulation, crossings, [frozen], timing at every corner, power, IR drop, DRC and LVS), the own scripts and the hand-off views.
+CI leaves to `make signoff-eco1` and `make signoff-lp` what it leaves to `make signoff` for release 1.0: the GDS, the whole sign-off (gate-level simulation, crossings, [frozen], timing at every corner, power, IR drop, DRC and LVS), the own scripts and the hand-off views.
 
 ## Repository
 
@@ -88,6 +95,7 @@ CI leaves to `make signoff-eco1` what it leaves to `make signoff` for release 1.
 | `scripts/`, `tests/own/` | own checks and the bad inputs they were seen to fail on |
 | `tools/` | everything that names the team's tools |
 | `eco/` | ECO 1.1: patches of the RTL, model and testbench, the changed registers and its make include |
-| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
+| `lp/` | release 1.2: its RTL patch, added cases and run, idle power case, stage scripts and settings in `lp/flow/`, and its make include |
+| `signoff/` | sign-off configurations of the three releases, locked limits, pending items |
 | `doc/` | plan, interface, integration notes, review table, test plan |
 | `runs/` | run table, run records, the clock trunk record and pictures |
