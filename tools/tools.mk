@@ -8,6 +8,7 @@ THREADS := 8
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 LP_SYNTH_SCRIPT := tools/synth_lp.tcl
+S150_SYNTH_SCRIPT := tools/synth_150.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # LAYOUT
