@@ -230,10 +230,11 @@ OWN_FINAL ?= $(FINAL)
 OWN_RTL ?= $(RTL_FILES)
 TRUNK_RECORD ?= runs/clock_trunks.txt
 OWN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+OWN_SDC_DIR ?= constraints
 
 # The end-of-life derate in every constraint file
 derates: $(OWN_FINAL).v
-	NETLIST=$(OWN_FINAL).v SDC_DIR=constraints $(PNR_RUN) scripts/check_derates.tcl
+	NETLIST=$(OWN_FINAL).v SDC_DIR=$(OWN_SDC_DIR) $(PNR_RUN) scripts/check_derates.tcl
 
 # Clock slew at every pin of the clock network, each mode at each corner, on sign-off's parasitics
 slew = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) LIBS="$(4)" DEF=$(OWN_FINAL).def SDC=$(5) \
@@ -314,3 +315,4 @@ check-route-fails: $(FLOW_DIR)/reports/final_timing.txt
 include flow/handoff.mk
 include eco/eco1.mk
 include lp/lp.mk
+include s150/s150.mk
