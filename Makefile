@@ -202,11 +202,12 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(THREADS)
 
 # CI
-# Release 1.0's steps, then ECO 1.1's on the layout that they built, then release 1.2's from its
-# own synthesis. Each step's wall time goes to logs/ci_times.txt.
+# Release 1.0's steps, then ECO 1.1's on the layout that they built, then releases 1.2 and 1.3
+# from their own synthesis. Each step's wall time goes to logs/ci_times.txt.
 CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence \
   eco1-function eco1-mutants eco1-layout eco1-timing eco1-check-route eco1-equivalence \
-  lp-function lp-mutants lp-layout lp-timing lp-check-route lp-equivalence lp-spares
+  lp-function lp-mutants lp-layout lp-timing lp-check-route lp-equivalence lp-spares \
+  s150-function s150-mutants s150-layout s150-timing s150-check-route s150-equivalence s150-spares
 ci:
 	mkdir -p $(FLOW_DIR)/logs
 	: > $(FLOW_DIR)/logs/ci_times.txt

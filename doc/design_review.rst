@@ -192,3 +192,49 @@ These cases were found in the plan of release 1.2, the power recovery, before it
      - Gate enables are the load conditions that the RTL already had. Coverage and mutants ran on the first RTL change before any layout, and release 1.2 adds cases and one run, with the bench code unchanged.
      - ``signoff run --only design,bench,coverage,mutants`` on the first change (26 of 30 and 20 of 20) and the second (27 of 30 and 20 of 20), run r10, and the release run's mutants check
      - fixed
+
+Release 1.3
+-----------
+
+These cases were found in the plan of release 1.3, the 150 MHz grade, before its RTL was written. Each fix is in the plan (doc/plan.rst, Release 1.3 sources) and in release 1.3's RTL, constraints and flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - S1
+     - high
+     - A second transport stage on the gate event makes ``ev_valid`` rise 6 edges after its sample. The interface specification and the locked bench hold the latency at exactly 5.
+     - The gate event keeps its five registers. Its two hops close at 150 MHz as placed, with more than 3 ns to spare on the routed layout, so the RTL of the path is unchanged.
+     - Sign-off setup at slow on the gate-event hops (path classes ``event_hop_west`` and ``event_hop_east`` in runs r12 and r13), and the bench's event latency of 5 on release 1.3's RTL and routed netlist (sign-off's bench and gate-level runs, run r13)
+     - fixed
+   * - S2
+     - high
+     - Registers at the macro with no logic after them on every SRAM input either put ``gs_ready`` on the enable and address registers of both FIFO macros or add a cycle to the 4-credit read loop and the grid's word handshake.
+     - No register is added at the SRAM inputs. The SRAM clock pins lead their capture flip-flops by about 0.5 ns through a buffer each, and the inputs keep their cycle timing. The slack at each macro type's inputs and outputs is measured and recorded.
+     - Per-macro-type setup and hold slack with the lead taken, in run r13, and the bench's cycle checks on release 1.3's RTL
+     - fixed
+   * - S3
+     - high
+     - "Clear the operand before the add, or another product stage": the lane already clears the operand (``sum_base``), and another product stage moves the correlator's peak delay, every peak, grid write, counter and retired row by one cycle.
+     - The lane keeps two stages. The first-term flag selects at the end between the terms' sum and the running sum, so that it leaves the carry path, and synthesis builds each sum as a carry-save tree with one parallel-prefix carry network, under a margin on the accumulators.
+     - Release 1.2 placed at 150 MHz (run r12) and the accumulate's slack after the change (run r13); the bench's workload run on release 1.3's RTL
+     - fixed
+   * - S4
+     - medium
+     - ``gs_ready`` at 150 MHz: release 1.2's +0.401 ns at 130 MHz becomes about -0.62 ns, and balancing the clock alone does not close it.
+     - Both next states of the output and skid registers come from registered state, and ``gs_ready`` is the last 2:1 select before them. Their clock pins are held within 0.1 ns of the mean arrival by the tree stage.
+     - Sign-off setup in func at slow on the ``gs_ready`` paths (run r13), and the bench's link runs with ``gs_ready`` toggling and held low on release 1.3's RTL
+     - fixed
+   * - S5
+     - low
+     - Figures of the plan: the access time gained at a 0.15 ns clock slew, the direction in which A_MEN setup moves with the clock slew, the fastest 256x16 read at the fast corner. Scan chains cannot stay as in release 1.2 when flip-flops are added.
+     - Figures corrected in the plan. No flip-flop is added, and the chains keep the rule of 32 chains, one clock domain each, at most 600 flip-flops.
+     - Hold at fast on the SRAM capture flip-flops in release 1.3's sign-off, and the own scan shift script through every chain (run r13)
+     - fixed

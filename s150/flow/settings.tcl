@@ -46,8 +46,8 @@ set macro_clock_buffer sg13g2_buf_8
 # Registers of the link's port paths stay within this window of the mean clock arrival.
 set port_registers {u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken*}
 set port_clock_window 0.08
-set port_buffer sg13g2_buf_2
-set port_step 0.15                  ;# ns, about one such buffer at the slow corner
+set port_buffer sg13g2_buf_4
+set port_step 0.12                  ;# ns, about one such buffer at the slow corner
 set port_buffer_delay 0.2           ;# ns of a leaf buffer and its wire
 set trunk_width 0.40                ;# twice the default on Metal4 and Metal5
 set trunk_spacing 0.42
@@ -65,6 +65,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.1                 ;# ns at both corners, ahead of routing
 set recover_margin 0.9              ;# ns of setup that power recovery leaves every path on estimates
 set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
+set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL
