@@ -339,3 +339,23 @@ Release 1.2 is a new implementation of the block for lower power, with release 1
 The reason is that releases 1.0 and 1.1 must still be built and signed off from the same checkout with their final layouts unchanged. Release 1.1 is a patch on rtl/, and its layout starts from release 1.0's final database with a list of removed cells that holds only for that database. An edit of rtl/ would change what the ECO 1.1 patch applies to, and an edit of rtl/ or flow/settings.tcl would make release 1.0's stages run again on changed inputs and move both released layouts. Each stage of the flow is redone only when the content of one of its inputs changes, and none of release 1.2's files is an input of releases 1.0 and 1.1.
 
 Release 1.2 gates its clocks in the RTL only, with enables that the RTL already has as load conditions, so synthesis infers no gates there (release 1.0's inferred gates took their enables from ``bf_valid`` and the AXI write ports). No gate enable comes combinationally from a port. The row FIFO's skid and link registers keep their data-input enables, so ``gs_ready`` stays in their data path.
+
+Release 1.3 sources
+-------------------
+
+Release 1.3 is release 1.2 at 150 MHz (clk 6.666 ns, pclk 13.332 ns) in release 1.0's footprint. It is a fourth tree, kept apart for the same reason as release 1.2:
+
+- Its RTL is release 1.2's copy with s150/rtl.patch applied, in build/s150/src. The patch changes two files: the lane accumulate and the row FIFO's link registers. ``make s150-rtl-diff`` writes the diff of the two built copies into build/s150/rtl.diff.
+- Its testbench is release 1.2's with the added lines of s150/bench.patch, which places STATUS reads at each ``clk`` edge from two to nine after an ``rst_n`` release. Sign-off runs every bench run at the 6.666 ns period of the copy's design description.
+- Its constraints are s150/constraints/, release 1.0's files with every figure that follows the period changed: the clocks and the bound on the asynchronous inputs in both modes. The grid read keeps its two cycles, now of 6.666 ns, and its assertion.
+- Its layout runs the stage scripts of flow/ with the files of lp/flow/ and then s150/flow/ in their place. Synthesis uses its own script in tools/.
+
+The figures of the plan at 150 MHz leave the SRAM reads 0.26 to 0.41 ns for wire and skew, the lane accumulate 0.13 ns at placement, and ``gs_ready`` about -0.62 ns as release 1.2 is built. Run r12 placed release 1.2 at 150 MHz as it is and gave each class its figure. We took these levers, each for a class of r12:
+
+- SRAM reads. Each SRAM clock pin leads its read capture flip-flops by about 0.5 ns at the slow corner, built into the tree: the clock stage moves the pin up its branch to the buffer net that arrives early enough and drives it through an sg13g2_buf_8 beside the pin, then adds sg13g2_buf_4 delays if the lead is too large. The walk passes buffers only, so that no SRAM changes its clock gate. The SRAM inputs pay the lead and keep over 1.5 ns.
+- Lane accumulate. The lane keeps its two stages. ``sum_first`` selects at the end between the terms' sum and the running sum, so it is off the carry path. Synthesis builds each sum as a carry-save tree with a parallel-prefix carry network where the clock asks for it, so its script gives the accumulators a margin of 0.4 ns and the whole design a late derate 5 % above sign-off's.
+- ``gs_ready``. The next state of the skid and output registers is computed for both values of ``gs_ready`` from registered state, and ``gs_ready`` selects between them last. Synthesis budgets the port 0.7 ns later than sign-off, for its buffer tree and the clock tree's variation, which the port budget takes in full. The clock stage holds these registers within 0.1 ns of the mean arrival: late leaves move up their branch under a new buffer, early ones take sg13g2_buf_4 delays.
+- Gate event. The five registers stay. Both hops keep over 3 ns as placed, so the path is unchanged.
+- Recovery. Setup repair runs only where a path fails after the changes. The power recovery margin stays at 0.9 ns, because the loss from the tree's estimates to sign-off does not shrink with the period: 0.51 ns in release 1.2 and 0.0 to 0.3 ns here, which 0.9 ns covers with room for the hold padding that routing adds.
+
+The ECO stage of release 1.3 (s150/flow/eco.tcl) adds two steps to release 1.0's. A clock net whose far pins read above 0.36 ns at slow on sign-off's extraction is split under a second buffer of its driver's size, and any trunk that the ECO routed below Metal4 is routed again from Metal4 up.

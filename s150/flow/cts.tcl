@@ -177,8 +177,9 @@ foreach macro $macros {
 puts "sram clock: $moved of [llength $macros] clock pins moved up their branch"
 
 # PORT REGISTERS
-# The link's output and skid registers take gs_ready 3.5 ns after the mean arrival and drive the
-# east outputs, so their clock pins are held to the mean, a leaf at a time.
+# Port budgets count from the mean arrival, so the registers next to the clk ports are held to it,
+# a leaf at a time: the west input registers, the link's skid and output registers, which take
+# gs_ready 3.5 ns into the cycle, and the event outputs.
 set mean [mean_clock_arrival clk slow]
 set leaves [dict create]
 foreach pattern $port_registers {
@@ -188,23 +189,29 @@ foreach pattern $port_registers {
   }
 }
 if {![dict size $leaves]} { error "no port register matches $port_registers" }
-# Late leaves are raised by their leaf buffers, up to the fanout limit under one new buffer, and
-# every leaf that is then early takes delay buffers.
+# Late leaves are raised by their leaf buffers, a few under one new buffer, and every leaf that is
+# then early takes delay buffers.
 set late {}
 dict for {net terms} $leaves {
   if {[group_arrival $terms] > $mean + $port_clock_window} { lappend late [[driver_of [$block findNet $net]] getInst] }
 }
-set late [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $late]
+# Leaves are grouped by place, in columns of 200 um from west to east and by y within a column.
+proc place_order {a b} {
+  set column [expr {[[$a getBBox] xMin] / 200000 - [[$b getBBox] xMin] / 200000}]
+  if {$column != 0} { return $column }
+  expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}
+set late [lsort -command place_order $late]
 set raised 0
 set index 0
-for {set first 0} {$first < [llength $late]} {incr first $max_fanout} {
-  set leaf_inputs [lmap inst [lrange $late $first [expr {$first + $max_fanout - 1}]] { $inst findITerm A }]
+for {set first 0} {$first < [llength $late]} {incr first $port_group} {
+  set leaf_inputs [lmap inst [lrange $late $first [expr {$first + $port_group - 1}]] { $inst findITerm A }]
   set sinks [concat {*}[lmap term $leaf_inputs {
     set out [lindex [lmap it [[$term getInst] getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
     lmap it [[$out getNet] getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }
   }]]
   set depth [expr {[group_arrival $sinks] - [group_arrival $leaf_inputs]}]
-  incr raised [plan_arrival $leaf_inputs [expr {$mean - $depth}] $leaf_buffer $port_buffer_delay [centre_of $leaf_inputs] \
+  incr raised [plan_arrival $leaf_inputs [expr {$mean - $depth}] $port_lead_buffer $port_buffer_delay [centre_of $leaf_inputs] \
     port_clock_[incr index]]
 }
 set delayed 0

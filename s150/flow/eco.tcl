@@ -22,13 +22,80 @@ proc eco_figures {spef} {
     capacitance [sta::max_capacitance_violation_count]
 }
 
+# ROUNDS
+# Each round repairs on sign-off's extraction, lets only new and resized cells move, and routes
+# their nets again.
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+proc changed_since {masters} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne $master} { dict set changed $name $inst }
+  }
+  return $changed
+}
+
+proc place_and_route {changed} {
+  global fill_cells reports trunk_layers pin_reach
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+
+  # A removed cell's nets already lack a pin, which the router mends.
+  set touched [dict create]
+  foreach inst [dict values $changed] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # TRUNK LAYERS
+  # Trunks whose buffers changed were routed again above without a floor, so any that runs below
+  # Metal4 beyond a pin's reach is routed once more from Metal4 up.
+  set trunk_bottom [lindex [split $trunk_layers -] 0]
+  set low {}
+  foreach net [clock_trunks] {
+    if {[longest_below $net $trunk_bottom] > $pin_reach} { lappend low $net }
+  }
+  if {[llength $low]} {
+    foreach net $low { odb::dbWire_destroy [$net getWire] }
+    detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  set longest 0.0
+  foreach net [clock_trunks] { set longest [expr {max($longest, [longest_below $net $trunk_bottom])}] }
+  puts [format "eco: %d trunk nets routed again from %s up, longest piece below %.2f um" [llength $low] $trunk_bottom $longest]
+  return [dict keys $touched]
+}
+
 # BEFORE
 set before [eco_figures $reports/eco_before.spef]
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set masters [masters_now]
 
-# REPAIR
-# Limits, then setup at the slow corner and hold at both, against the margin that the flow keeps.
+# FIRST ROUND
+# Clock splits and port register delays, then limits, setup at the slow corner and hold at both,
+# against the margin that the flow keeps.
 remove_fillers
 
 # CLOCK SLEW
@@ -66,14 +133,53 @@ foreach net [clock_network] {
   puts [format "eco: %s split at %.3f ns, %d of %d loads behind clock_split_%d" [$net getName] $worst [llength $far] \
     [llength $loads] $split]
 }
+# PORT REGISTERS
+# Routing leaves some leaves of the port registers early against the mean arrival, which their
+# port budgets count from. Each such leaf takes a delay buffer in front of its registers.
+set mean [mean_clock_arrival clk slow]
+set leaves [dict create]
+foreach pattern $port_registers {
+  foreach pin [get_pins -quiet $pattern/CLK] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+}
+set delayed 0
+dict for {name pins} $leaves {
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  if {$mean - $latest <= $eco_port_early} continue
+  incr delayed
+  insert_buffer -buffer_cell $port_buffer -net $name -load_pins $pins -buffer_name port_eco_$delayed -net_name port_eco_$delayed
+  # The leaf now drives the delay buffer alone, so it is a trunk.
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "eco: $delayed leaves of port registers delayed, against the mean arrival [format %.3f $mean] ns"
+
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-# Hold repair also pads ends that already meet the margin narrowly, so it runs only where an end
-# is below the margin at either corner.
 if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+set touched [place_and_route [changed_since $masters]]
+
+# SECOND ROUND
+# The first round's buffers were timed without their wires, so limits, setup and hold are repaired
+# once more on a new extraction where they fall short. Extraction at the slow corner reads slews
+# above this one, so limits keep the flow's margins in both rounds.
+set middle [eco_figures $reports/eco_middle.spef]
+puts [format "eco: after the first round setup %.3f ns at slow, hold %.3f ns at fast and %.3f ns at slow" \
+  [dict get $middle setup_slow] [dict get $middle hold_fast] [dict get $middle hold_slow]]
+if {[dict get $middle setup_slow] < 0 || min([dict get $middle hold_fast], [dict get $middle hold_slow]) < $eco_hold_margin
+    || [dict get $middle slew] > 0 || [dict get $middle capacitance] > 0} {
+  set round [masters_now]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set touched [lsort -unique [concat $touched [place_and_route [changed_since $round]]]]
+}
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 # CHANGES
 set added {}
@@ -94,56 +200,7 @@ set removed 0
 dict for {name master} $masters {
   if {![string match sg13g2_fill_* $master] && ![dict exists $present $name]} { incr removed }
 }
-set changed [dict create]
-foreach inst [concat $added $resized] { dict set changed [$inst getName] $inst }
-
-# PLACEMENT
-# Only new and resized cells may move, so the wires of all others stay sound.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# ROUTING
-# The nets of changed cells lose their wires and are routed again. A removed cell's nets already
-# lack a pin, which the router mends.
-set touched [dict create]
-foreach inst [dict values $changed] {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-
-# TRUNK LAYERS
-# Trunks whose buffers changed were routed again above without a floor, so any that runs below
-# Metal4 beyond a pin's reach is routed once more from Metal4 up.
-set trunk_bottom [lindex [split $trunk_layers -] 0]
-set low {}
-foreach net [clock_trunks] {
-  if {[longest_below $net $trunk_bottom] > $pin_reach} { lappend low $net }
-}
-if {[llength $low]} {
-  foreach net $low { odb::dbWire_destroy [$net getWire] }
-  detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
-}
-set longest 0.0
-foreach net [clock_trunks] { set longest [expr {max($longest, [longest_below $net $trunk_bottom])}] }
-puts [format "eco: %d trunk nets routed again from %s up, longest piece below %.2f um" [llength $low] $trunk_bottom $longest]
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+set changed [concat $added $resized]
 
 # AFTER
 set after [eco_figures $reports/eco_after.spef]
@@ -160,9 +217,9 @@ foreach key {slew capacitance} {
 puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
 puts $report "cells_removed $removed"
-puts $report "nets_rerouted [dict size $touched]"
+puts $report "nets_rerouted [llength $touched]"
 puts $report "antenna_violations $antennas"
-if {![dict size $changed] && $removed == 0} { puts $report "no change: every figure was met before the ECO" }
+if {![llength $changed] && $removed == 0} { puts $report "no change: every figure was met before the ECO" }
 foreach inst $added { puts $report "added [$inst getName] [[$inst getMaster] getName]" }
 foreach inst $resized {
   puts $report "resized [$inst getName] [dict get $masters [$inst getName]] -> [[$inst getMaster] getName]"

@@ -43,8 +43,10 @@ set balance_step 0.12               ;# ns, about one such buffer at the slow cor
 set macro_clock_lead 0.5
 set macro_buffer_delay 0.15         ;# ns of the lead buffer and its wire
 set macro_clock_buffer sg13g2_buf_8
-# Registers of the link's port paths stay within this window of the mean clock arrival.
-set port_registers {u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken*}
+# The first and last registers of the clk ports stay within this window of the mean clock arrival.
+set port_registers {u_front_end.input_* u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken* u_event_output.ev_*}
+set port_lead_buffer sg13g2_buf_16
+set port_group 8                    ;# leaves under one lead buffer
 set port_clock_window 0.08
 set port_buffer sg13g2_buf_4
 set port_step 0.12                  ;# ns, about one such buffer at the slow corner
@@ -66,6 +68,7 @@ set hold_margin 0.1                 ;# ns at both corners, ahead of routing
 set recover_margin 0.9              ;# ns of setup that power recovery leaves every path on estimates
 set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
+set eco_port_early 0.08             ;# ns ahead of the mean arrival, under the 0.1 ns window
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL
