@@ -15,6 +15,22 @@ virden_ctm,setup_slack_ns,0.868498
 virden_ctm,synth_cells,98230
 virden_ctm,timed_endpoints,50545
 virden_ctm,wire_length_um,5.69434e+06
+virden_ctm_150,bench_beam_cycles,768
+virden_ctm_150,bench_event_latency_cycles,5
+virden_ctm_150,cell_area_um2,1.66658e+06
+virden_ctm_150,core_area_um2,3.97493e+06
+virden_ctm_150,die_area_um2,4.15458e+06
+virden_ctm_150,excepted_endpoints,5058
+virden_ctm_150,exceptions,14
+virden_ctm_150,hold_slack_ns,0.098311
+virden_ctm_150,max_delays_ns,6.666
+virden_ctm_150,multicycles,3
+virden_ctm_150,period_ns,6.666
+virden_ctm_150,power_mw,104.028
+virden_ctm_150,setup_slack_ns,0.057285
+virden_ctm_150,synth_cells,87029
+virden_ctm_150,timed_endpoints,50761
+virden_ctm_150,wire_length_um,5.10249e+06
 virden_ctm_eco1,bench_beam_cycles,768
 virden_ctm_eco1,bench_event_latency_cycles,5
 virden_ctm_eco1,cell_area_um2,1.7165e+06

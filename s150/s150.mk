@@ -92,9 +92,15 @@ s150-timing: s150-layout
 s150-gds: s150-layout
 	$(call s150_make,gds)
 
+# The SRAM clock leads in one colour and the port registers' clock buffers in the other
 s150-pictures: s150-layout
 	$(call s150_make,pictures)
 	$(call s150_make,pictures-routed)
+	mkdir -p $(S150_FLOW)/pictures/clock
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^(sram_clock|port_clock|port_eco|clock_split)/ { print ($$2 ~ /^sram/ ? "register" : "cell"), $$2 }' \
+	  $(S150_FINAL).def > $(S150_FLOW)/pictures/clock/cells.txt
+	$(call draw,$(S150_FINAL).def,$(S150_FLOW)/pictures/clock,PICTURE_CHANGED=$(S150_FLOW)/pictures/clock/cells.txt)
 
 # JUDGING THE RTL
 # Placement and the clock tree without setup repair, in a folder of their own, with the worst path
