@@ -372,3 +372,79 @@ Not checked
 - Survivor 8 of seed 2 (``tracking`` stuck at 1) stays open, as argued above. A bench change would catch it: a STATUS read accepted at the first ``pclk`` edge after ``rst_n`` is released, which the locked bench never places.
 - The arguments are not proofs, and sign-off's proof settled none of them.
 - A gate enable stuck at 1 behind a register whose RTL load condition was kept (the running peak's ``take``, the close gate's pass test) cannot be seen at the ports. Sign-off proves such mutants equivalent where its proof finishes.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function and bench, and runs every bench run at the 6.666 ns period of its design description. Its RTL changes two places. The lane's accumulator selects between two sums instead of clearing an operand, and the row FIFO's link registers take the next state for ``gs_ready`` low or high from registered state and select with ``gs_ready`` last. Every register, counter and port cycle stays as it was, which the bench's cycle checks (event latency exactly 5, 768 cycles a beam, the link's credit and word checks) hold on release 1.3's RTL and on its netlists in sign-off's gate-level runs.
+
+STATUS at the release of ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+s150/bench.patch adds lines to the bench and changes none. Its test runs in the ``reset_clk`` run. It writes FLUSH, lets it finish, and applies eight ``rst_n``-only resets with the release in both ``pclk`` phases. After each one it reads STATUS at a chosen edge, so that the reads are taken at every ``clk`` edge from R + 2 to R + 9, where R is the first edge that samples ``rst_n`` high. It does this after one and after two FLUSH commands, fails on a STATUS other than its reset value 0 and on any edge that no read reached, and then checks the ``clk`` domain's reset values as the other reset tests do.
+
+With ``tracking`` stuck at 1 (survivor 8 of seed 2 in release 1.2), the first edge after the release replays the FLUSH toggle, and FLUSH_BUSY is high at edge R + 5 alone. A read at the first ``pclk`` edge after the release falls on R + 2 or R + 3 and misses it, which is why the test sweeps the edges.
+
+======================================================== ====================================================================
+Run                                                      Result
+======================================================== ====================================================================
+Release 1.2's RTL, patched bench, design and bench       PASS, 15 of 15 items, every run BENCH PASS
+``tracking`` stuck at 1 in release 1.2's RTL, patched     FAIL in ``reset_clk`` alone: STATUS reads 00000002 when taken at edge
+bench                                                    R + 5 of ``rst_n``, expected its reset value 0
+The same mutant, release 1.2's bench                     PASS, 15 of 15 items
+======================================================== ====================================================================
+
+The test's own checks were seen to fail on bad inputs: with one read delay only, the edge coverage check fails on R + 4 to R + 9, and an RTL that never answers a STATUS read fails the response check.
+
+Runs on release 1.3's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Run
+     - RTL
+     - Result
+   * - lock, design, bench
+     - first change: lane and link, before any layout
+     - PASS, 11 of 11 runs at 6.666 ns, beam 768 cycles, event latency 5 (sign-off run s150_function)
+   * - coverage, mutants
+     - the same
+     - PASS, lines 99.5 %, branches 96.4 %, mutants 27 of 30 and 19 of 20 (s150_mutants)
+   * - mutants, seed 2
+     - the same
+     - PASS, 27 of 30 and 19 of 20 (s150_mutants_seed2)
+   * - mutants, seed 3
+     - the same
+     - PASS, 27 of 30 and 19 of 20 (s150_mutants_seed3)
+
+The first RTL change is also the final one, since the later changes were in synthesis and layout alone. Release 1.2's draws were 27 of 30 and 20 of 20 by default and 26 of 30 and 19 of 20 with seeds 2 and 3, so every draw meets the bars of 26 of 30 and 14 of 20 on release 1.3's RTL.
+
+Survivors of release 1.3's draws:
+
+==== ====== ============================ ============================================================= ======================
+Seed Number Place                        Mutant                                                        Answer
+==== ====== ============================ ============================================================= ======================
+1    14     encoder.sv:76                ``count_down`` without its reset                              Argued, release 1.0
+1    15     template_broadcast.sv:100    ``group_first`` without its reset                             Argued, release 1.0
+1    30     clock_gate.sv:9              A lane product gate's test pin stuck at 1                     Argued, release 1.2
+1    110    backwall_gates.sv:93         ``beam_open`` set instead of cleared when a beam completes    Not argued
+2    4      clock_gate.sv:9              A lane product gate's test pin inverted                       Argued, release 1.2
+2    6      grid.sv:121                  ``band_start`` held at 0                                      Argued (1)
+2    19     grid_ram.sv:41               Read flag of grid bank 3 inverted                             Argued (3)
+2    94     correlator.sv:161            ``job_loaded`` inverted                                       Not argued
+3    0      template_broadcast.sv:100    ``group_accumulate`` without its reset                        Not argued
+3    9      clock_gate.sv:9              A lane product gate's test pin stuck at 1                     Argued, release 1.2
+3    16     event_output.sv:39           ``ev_amplitude`` without its reset                            Not argued
+3    91     converter.sv:172             ``state == MAGNITUDE`` inverted in the logic of ``flat_q``    Not argued
+==== ====== ============================ ============================================================= ======================
+
+Seed 1 is the default draw. Line numbers are those of release 1.3's copy. The survivors marked not argued were drawn for the first time in release 1.3's draws, in RTL that release 1.2 already had, and we have not shown why no port sees them. Seed 2 draws ``tracking`` stuck at 1 again, as its number 10, and the ``reset_clk`` run catches it (s150_mutants_seed2).
+
+Not checked
+~~~~~~~~~~~
+
+- Five survivors of release 1.3's draws, marked above, are not argued.
+- The bench still places no AXI access at the first ``pclk`` edge after ``rst_n`` outside the new test, and its existing first-edge probes count from one edge later than the interface specification's R + 2, as their wait routine uses a third bench stage. The new test counts from R itself.
+- STATUS bits 31:12 and 7:2 have no field in the interface specification. The new test compares the whole word with the register's reset value 0.

@@ -17,6 +17,9 @@ r08   127fd06    64    ECO 1.1   +0.867    0         +0.088         0        0  
 r09   d5a16a9    64    power     +0.867    0         +0.088         0        0     1.72 mm2    65.0 %
 r10   59fe90a    64    sign-off  +0.401    0         +0.091         0        0     1.64 mm2    63.0 %
 r11   78c41b2    64    release   +0.401    0         +0.091         0        0     1.64 mm2    63.0 %
+r12   240755e    64    routed    +0.019    0         +0.109         0        0     1.64 mm2    63.2 %
+r13   0e56e56    64    sign-off  +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
+r14   0e56e56    64    release   +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -32,3 +35,6 @@ Records:
 - r09_power_analysis.rst: release 1.1's power by unit, category and clock gate, at the workload and idle, and the levers for release 1.2.
 - r10_lp_implementation.rst: release 1.2's RTL gating, clock tree and power recovery, each judged by sign-off's power check on the routed layout.
 - r11_release_1v2.rst: release 1.2's recorded sign-off (SIGNOFF PASS, 89.36 mW) and the release run of all three releases from one fresh clone.
+- r12_baseline_150.rst: release 1.2's RTL and flow at 150 MHz, the worst path of each class placed and routed. From r12 on, slack is at 150 MHz.
+- r13_implementation_150.rst: release 1.3's RTL, synthesis, clock tree and ECO changes, each for a class of r12, the fourteen layouts and the recorded sign-off (SIGNOFF PASS, 104.03 mW).
+- r14_release_1v3.rst: the release run of all four releases from one fresh clone, and release 1.3's timing by class, clock arrivals, power and hand-off.

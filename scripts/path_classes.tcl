@@ -2,15 +2,17 @@
 # and corner. Every class must match a path, and a class that matches none fails the run.
 foreach lib $env(LIBS) { read_liberty $lib }
 read_db $env(DESIGN_DB)
-# Port delays count from the mean arrival once the tree is built.
-set ::clock_tree_built 1
-read_sdc $env(SDC)
 source $env(RC_SETTINGS)
 if {[info exists env(SPEF)]} {
   read_spef $env(SPEF)
 } else {
   estimate_parasitics -placement
 }
+
+# Port delays count from the mean arrival once the tree is built, so the constraints are read
+# after the parasitics, from which that arrival is found.
+set ::clock_tree_built 1
+read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 
 # OBJECT QUERIES
