@@ -211,7 +211,7 @@ These cases were found in the plan of release 1.3, the 150 MHz grade, before its
    * - S1
      - high
      - A second transport stage on the gate event makes ``ev_valid`` rise 6 edges after its sample. The interface specification and the locked bench hold the latency at exactly 5.
-     - The gate event keeps its five registers. Its two hops close at 150 MHz as placed, with more than 3 ns to spare on the routed layout, so the RTL of the path is unchanged.
+     - The gate event keeps its five registers. Its two hops close at 150 MHz as placed, with more than 2.8 ns to spare on the routed layout, so the RTL of the path is unchanged.
      - Sign-off setup at slow on the gate-event hops (path classes ``event_hop_west`` and ``event_hop_east`` in runs r12 and r13), and the bench's event latency of 5 on release 1.3's RTL and routed netlist (sign-off's bench and gate-level runs, run r13)
      - fixed
    * - S2
@@ -229,8 +229,8 @@ These cases were found in the plan of release 1.3, the 150 MHz grade, before its
    * - S4
      - medium
      - ``gs_ready`` at 150 MHz: release 1.2's +0.401 ns at 130 MHz becomes about -0.62 ns, and balancing the clock alone does not close it.
-     - Both next states of the output and skid registers come from registered state, and ``gs_ready`` is the last 2:1 select before them. Their clock pins are held within 0.1 ns of the mean arrival by the tree stage.
-     - Sign-off setup in func at slow on the ``gs_ready`` paths (run r13), and the bench's link runs with ``gs_ready`` toggling and held low on release 1.3's RTL
+     - Both next states of the output and skid registers come from registered state, and ``gs_ready`` is the last 2:1 select before them. The tree and ECO stages hold their clock pins to the mean arrival, within 0.111 ns at slow and 0.096 ns at fast.
+     - Sign-off setup in func at slow on the ``gs_ready`` paths (+0.231 ns, run r13), and the bench's link runs with ``gs_ready`` toggling and held low on release 1.3's RTL
      - fixed
    * - S5
      - low

@@ -352,10 +352,15 @@ Release 1.3 is release 1.2 at 150 MHz (clk 6.666 ns, pclk 13.332 ns) in release 
 
 The figures of the plan at 150 MHz leave the SRAM reads 0.26 to 0.41 ns for wire and skew, the lane accumulate 0.13 ns at placement, and ``gs_ready`` about -0.62 ns as release 1.2 is built. Run r12 placed release 1.2 at 150 MHz as it is and gave each class its figure. We took these levers, each for a class of r12:
 
-- SRAM reads. Each SRAM clock pin leads its read capture flip-flops by about 0.5 ns at the slow corner, built into the tree: the clock stage moves the pin up its branch to the buffer net that arrives early enough and drives it through an sg13g2_buf_8 beside the pin, then adds sg13g2_buf_4 delays if the lead is too large. The walk passes buffers only, so that no SRAM changes its clock gate. The SRAM inputs pay the lead and keep over 1.5 ns.
+- SRAM reads. Each SRAM clock pin leads its read capture flip-flops by about 0.5 ns at the slow corner, built into the tree: the clock stage moves the pin up its branch to the buffer net that arrives early enough and drives it through an sg13g2_buf_8 beside the pin, then adds sg13g2_buf_4 delays if the lead is too large. The walk passes buffers only, so that no SRAM changes its clock gate. The SRAM inputs pay the lead and keep over 2.3 ns.
 - Lane accumulate. The lane keeps its two stages. ``sum_first`` selects at the end between the terms' sum and the running sum, so it is off the carry path. Synthesis builds each sum as a carry-save tree with a parallel-prefix carry network where the clock asks for it, so its script gives the accumulators a margin of 0.4 ns and the whole design a late derate 5 % above sign-off's.
-- ``gs_ready``. The next state of the skid and output registers is computed for both values of ``gs_ready`` from registered state, and ``gs_ready`` selects between them last. Synthesis budgets the port 0.7 ns later than sign-off, for its buffer tree and the clock tree's variation, which the port budget takes in full. The clock stage holds these registers within 0.1 ns of the mean arrival: late leaves move up their branch under a new buffer, early ones take sg13g2_buf_4 delays.
+- ``gs_ready``. The next state of the skid and output registers is computed for both values of ``gs_ready`` from registered state, and ``gs_ready`` selects between them last. Synthesis budgets the port 0.7 ns later than sign-off, for its buffer tree and the clock tree's variation, which the port budget takes in full. The clock stage holds these registers, the ``bf_*`` input registers and the event outputs to the mean arrival: late leaves move up their branch, eight at most under a new sg13g2_buf_16, and early ones take sg13g2_buf_4 delays. Routing moves them again, so the ECO stage delays the leaves that it left early. The aim is 0.1 ns, and the final layout has the link's registers within 0.111 ns at slow.
 - Gate event. The five registers stay. Both hops keep over 3 ns as placed, so the path is unchanged.
-- Recovery. Setup repair runs only where a path fails after the changes. The power recovery margin stays at 0.9 ns, because the loss from the tree's estimates to sign-off does not shrink with the period: 0.51 ns in release 1.2 and 0.0 to 0.3 ns here, which 0.9 ns covers with room for the hold padding that routing adds.
+- Recovery. Setup repair runs only where a path fails after the changes. The power recovery margin stays at 0.9 ns, because the loss from the tree's estimates to sign-off does not shrink with the period: 0.51 ns in release 1.2 and 0.47 ns in release 1.3 (+0.524 ns on estimates after the tree, +0.057 ns at sign-off), which 0.9 ns covers with room for the hold padding that routing adds.
 
-The ECO stage of release 1.3 (s150/flow/eco.tcl) adds two steps to release 1.0's. A clock net whose far pins read above 0.36 ns at slow on sign-off's extraction is split under a second buffer of its driver's size, and any trunk that the ECO routed below Metal4 is routed again from Metal4 up.
+The ECO stage of release 1.3 (s150/flow/eco.tcl) adds to release 1.0's on sign-off's extraction:
+
+- A clock net whose far pins read above 0.36 ns at slow is split under a second buffer of its driver's size.
+- A leaf of the port registers that routing left more than 0.08 ns ahead of the mean arrival takes an sg13g2_buf_4 delay, and the leaf net above it takes the trunk rule.
+- Any trunk that the ECO routed below Metal4 is routed again from Metal4 up.
+- A second round repairs limits, setup and hold again on a new extraction where the first round's buffers, timed without their wires, left a figure short. Both rounds repair limits with the flow's margins.
