@@ -11,7 +11,7 @@ Every port is sampled or driven on the rising edge of the clock given. Outputs a
 =================== ===== ===== ======= ================================================
 Port                Dir   Width Clock   Function
 =================== ===== ===== ======= ================================================
-``clk``             in    1             Processing clock, 130 MHz
+``clk``             in    1             Processing clock, 130 MHz (1.3: 150 MHz)
 ``pclk``            in    1             Register clock, clk divided by two, edge-aligned
 ``rst_n``           in    1     async   Reset of the clk domain, active low
 ``prst_n``          in    1     async   Reset of the pclk domain, active low

@@ -1,7 +1,7 @@
 Run r13: release 1.3 implementation
 ===================================
 
-Release 1.3 started from release 1.2's RTL and flow at 150 MHz (run r12) and closed in fourteen layouts. Each change below names the class of r12 that it is for. Slack is the worst path of the class at the slow corner with the 7 % derate, in functional mode, from ``scripts/path_classes.tcl``.
+Release 1.3 started from release 1.2's RTL and flow at 150 MHz (run r12) and closed in fourteen layouts. Four more tried to bring the link's registers inside 0.1 ns of the mean arrival and were not kept. Each change below names the class of r12 that it is for. Slack is the worst path of the class at the slow corner with the 7 % derate, in functional mode, from ``scripts/path_classes.tcl``.
 
 Changes
 -------
@@ -34,6 +34,12 @@ judge 3   ``gs_ready`` budget and accumulator margin in synthesis     Lane +0.26
 12        ECO in two rounds                                           Sign-off timing: setup +0.116 ns, hold +0.098 ns, 2 data pins at 0.89 ns at slow.
 13        limits repaired with the flow's margins in both rounds      Sign-off timing passes. 8 leaf nets above their delay buffers lacked the trunk rule.
 14        the trunk rule on those nets                                Final layout, sign-off below.
+15        late groups raised 0.03 ns further in the tree stage        The same walk and the same layout: the branch offers no finer step.
+16        ECO also takes out a tree-stage delay that routing left     Sign-off timing +0.071 ns. Link registers -0.106 to +0.064 ns at slow.
+          late (over 0.08 ns)
+17        ECO delays from 0.07 ns early                               No leaf more, the same layout as 16.
+18        ECO thresholds 0.05 and 0.06 ns                             15 delays and 4 taken out, -0.109 to +0.113 ns: the 0.12 ns delay steps
+                                                                      overshoot, and the ECO's extraction reads about 0.03 ns off sign-off's.
 ========  ==========================================================  =========================================================================
 
 The judge layouts are placement with the tree and no setup repair (``make s150-judge``). They show the RTL's own timing on register paths but read weak drivers that repair would size. Up to layout 11 the class script read the constraints before the parasitics, so the port budgets counted from a mean arrival without wires, and its port classes read up to 0.35 ns low. We took every decision on port paths from sign-off's timing (layouts 5, 6, 7, 12, 13 and 14), and the tables here are from the corrected script, which agrees with sign-off's worst slack to 1 ps.
@@ -113,5 +119,5 @@ What failed or was not checked
 ------------------------------
 
 - Layouts 4 to 13 failed as the table says. Their fixes are in the flow.
-- The link's registers reach 0.111 ns from the mean at slow, against the plan's 0.1 ns. The tree stage placed them within -0.099 to +0.059 ns on estimates, and routing of the lead nets moved them.
+- The link's registers reach 0.111 ns from the mean at slow, against the plan's 0.1 ns. The tree stage placed them within -0.099 to +0.059 ns on estimates, and routing of the lead nets moved them. Layouts 15 to 18 tried three more ways and reached 0.106 ns at best, with delay steps of about 0.12 ns against a window of 0.2 ns, so layout 14 stays. The miss is listed in signoff/pending.
 - The judge layouts are not comparable with routed ones.
