@@ -37,4 +37,4 @@ Records:
 - r11_release_1v2.rst: release 1.2's recorded sign-off (SIGNOFF PASS, 89.36 mW) and the release run of all three releases from one fresh clone.
 - r12_baseline_150.rst: release 1.2's RTL and flow at 150 MHz, the worst path of each class placed and routed. From r12 on, slack is at 150 MHz.
 - r13_implementation_150.rst: release 1.3's RTL, synthesis, clock tree and ECO changes, each for a class of r12, the fourteen layouts and the recorded sign-off (SIGNOFF PASS, 104.03 mW).
-- r14_release_1v3.rst: the release run of all four releases from one fresh clone, and release 1.3's timing by class, clock arrivals, power and hand-off.
+- r14_release_1v3.rst: the release run of all four releases from one fresh clone (SIGNOFF PASS each), and release 1.3's timing by mode and corner, SRAM slack by type, clocks, cells, power and pictures.

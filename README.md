@@ -1,10 +1,10 @@
 # VIRDEN-CTM
 
-VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspection ASIC. It takes beamformed A-scans on its west edge, finds the interface echo of each beam, captures three backwall echoes, measures their spacing by cross-correlation over 192 lags in an array of 64 lanes, and keeps the smallest thickness per cell of a rolling grid of 128 encoder rows by 64 beams. Completed rows stream out on the east edge. It is one flat block, `virden_ctm`, on IHP SG13G2 at 130 MHz, with 12 SRAM macros.
+VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspection ASIC. It takes beamformed A-scans on its west edge, finds the interface echo of each beam, captures three backwall echoes, measures their spacing by cross-correlation over 192 lags in an array of 64 lanes, and keeps the smallest thickness per cell of a rolling grid of 128 encoder rows by 64 beams. Completed rows stream out on the east edge. It is one flat block, `virden_ctm`, on IHP SG13G2 at 130 MHz, with 12 SRAM macros. Release 1.3 is its 150 MHz grade in the same footprint.
 
-![Routed layout](runs/pictures/r11_routed_wires_small.png)
+![Routed layout](runs/pictures/r14_routed_wires_small.png)
 
-The picture shows the routed block of release 1.2 (run r11) with its signal and clock wires, without the power grid. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band. Releases 1.0 and 1.1 keep the same outline, pins and macro places (runs/pictures/r06_routed_wires.png).
+The picture shows the routed block of release 1.3 (run r14) with its signal and clock wires, without the power grid. The echo memories are in the west corners, the grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the middle band. Releases 1.0 to 1.2 keep the same outline, pins and macro places (runs/pictures/r06_routed_wires.png, r11_routed_wires.png).
 
 ## Releases
 
@@ -13,52 +13,55 @@ The picture shows the routed block of release 1.2 (run r11) with its signal and 
 | 1.0 | b612f1d (tag v1.0) | the block as specified, thickness truncated, ID version 1 | `make signoff` |
 | 1.1 | 127fd06 (tag v1.1) | ECO 1.1 on release 1.0's routed database: thickness rounded to nearest, ID version 2 (0x5643_0240), nothing else changed | `make signoff-eco1` |
 | 1.2 | 78c41b2 (tag v1.2) | power recovery: release 1.1's function and testbench in a new implementation with clock gates in the RTL, release 1.0's outline and pins, 89.4 mW at the workload | `make signoff-lp` |
+| 1.3 | 0e56e56 (tag v1.3) | 150 MHz grade of release 1.2 (clk 6.666 ns, pclk 13.332 ns): the same function, outline and pins, SRAM clocks ahead of their read captures, a new lane accumulate and link select, 104.0 mW at the workload | `make signoff-150` |
 
-All three releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 78c41b2 ran `make signoff`, `make signoff-eco1` and `make signoff-lp SIGNOFF_FLAGS=--release` one after the other (run r11). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1` and `virden_ctm_lp`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 and 1.2 was read back. The rows of runs/signoff.csv of releases 1.0 and 1.1 are unchanged, and their final DEFs are r06's and r08's byte for byte.
+All four releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 0e56e56 ran `make signoff`, `make signoff-eco1`, `make signoff-lp` and `make signoff-150 SIGNOFF_FLAGS=--release` one after the other (run r14). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp` and `virden_ctm_150`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.3 was read back. The rows of runs/signoff.csv of releases 1.0 to 1.2 are unchanged, and their final DEFs are r06's, r08's and r11's byte for byte.
 
-Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Release 1.2 is a third tree: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and lays it out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` in their place (doc/plan.rst, Release 1.2 sources).
+Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Releases 1.2 and 1.3 are third and fourth trees: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and one in `build/s150/src/` from that with `s150/rtl.patch` and `s150/bench.patch`, and lays each out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` (and then `s150/flow/`) in their place (doc/plan.rst, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from `s150/constraints/`.
 
 ## Targets and results
 
-Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08 and r11 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, and release 1.2's from its recorded run and its release run in r11.
+Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08, r11 and r14 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, release 1.2's from its recorded run and its release run in r11, and release 1.3's from its recorded run (r13) and its release run in r14.
 
-| Target | Requirement | Release 1.0 (r06) | Release 1.1 (r08) | Release 1.2 (r11) | State |
-|---|---|---|---|---|---|
-| clk, slow corner with the 7 % end-of-life derate | 7.692 ns | setup WNS +0.869 ns, TNS 0 (func); +1.732 ns (shift, recovery from `rst_n`; data setup +2.866 ns) | +0.867 ns, TNS 0 (func); +1.732 ns (shift; data setup +2.878 ns) | +0.401 ns, TNS 0 (func); +1.642 ns (shift, recovery; data setup +1.885 ns) | met |
-| Hold, slow and fast corner | >= 0 | +0.261 ns slow, +0.088 ns fast | +0.261 ns slow, +0.088 ns fast | +0.257 ns slow, +0.091 ns fast | met |
-| Beam throughput | 2 x P x (64 + LANES) = 768 cycles at 64 lanes | 768 cycles, no beam dropped | 768 cycles | 768 cycles | met |
-| Gate event latency | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | met |
-| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,861 placed and routed | 98,392 synthesized, 112,005 placed and routed | 84,968 synthesized, 101,241 placed and routed, 816 of them spare cells and their ties | met |
-| Outline | rectangle 2:1, long axis west-east | 2882.56 x 1441.28 um, 4.155 mm2 | the same, kept by the ECO | the same, with every pin as in 1.0 ([frozen] ports, pins, pin order, outline) | met, frozen |
-| Utilization on the floorplan | 62 % | 62.0 % (65.0 % routed) | 65.0 % routed | 62.0 % (63.0 % routed) | met |
-| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.264 ns worst at slow | no violation; clock pins 0.264 ns | no violation; clock pins 0.337 ns worst at slow, register clock pins 94 ps at typical | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, TopMetal1 and TopMetal2 power only | the same | the same | met |
-| Static IR drop | 2 % per rail | 0.130 % VDD, 0.141 % VSS | 0.130 % VDD, 0.141 % VSS | 0.128 % VDD, 0.088 % VSS | met |
-| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets, 0 pieces off the rule (runs/clock_trunks.txt) | 437 nets, 0 off the rule (runs/clock_trunks_eco1.txt) | 763 nets, 0 off the rule (runs/clock_trunks_lp.txt) | met |
-| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | met |
-| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 19 of 20 mutants caught | the same counts on the patched RTL and bench | 11 runs pass, 99.3 % lines and 96.2 % branches, 27 of 30 and 20 of 20 caught | met |
-| ECO changes | bounds of the ECO's own configuration | | 205 cells added (at most 220), 61 removed (at most 61), 0 moved (at most 0), 487 nets rerouted (at most 520), [frozen] ports, pins, pin order, outline, clock tree and placement unchanged | | met |
-| Power at the sustained workload | reported for 1.0 and 1.1; at most 100.0 mW for 1.2 | 118.4 mW at the typical corner (estimate, zero-delay activity) | 118.4 mW, 33.4 mW idle (r09) | 89.4 mW, 12.3 mW idle | met |
+| Target | Requirement | Release 1.0 (r06) | Release 1.1 (r08) | Release 1.2 (r11) | Release 1.3 (r14) | State |
+|---|---|---|---|---|---|---|
+| clk, slow corner with the 7 % end-of-life derate | 7.692 ns; 6.666 ns for 1.3 | setup WNS +0.869 ns, TNS 0 (func); +1.732 ns (shift, recovery from `rst_n`; data setup +2.866 ns) | +0.867 ns, TNS 0 (func); +1.732 ns (shift; data setup +2.878 ns) | +0.401 ns, TNS 0 (func); +1.642 ns (shift, recovery; data setup +1.885 ns) | +0.057 ns, TNS 0 (func, recovery on the `rst_n` tree); +0.405 ns (shift, recovery from `rst_n`) | met |
+| Hold, slow and fast corner | >= 0 | +0.261 ns slow, +0.088 ns fast | +0.261 ns slow, +0.088 ns fast | +0.257 ns slow, +0.091 ns fast | +0.252 ns slow, +0.098 ns fast | met |
+| Beam throughput | 2 x P x (64 + LANES) = 768 cycles at 64 lanes | 768 cycles, no beam dropped | 768 cycles | 768 cycles | 768 cycles | met |
+| Gate event latency | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | met |
+| Size | about 105,000 instances, 12 SRAMs | 98,230 cells synthesized, 111,861 placed and routed | 98,392 synthesized, 112,005 placed and routed | 84,968 synthesized, 101,241 placed and routed, 816 of them spare cells and their ties | 87,029 synthesized, 104,627 placed and routed, 816 of them spare cells and their ties | met |
+| Outline | rectangle 2:1, long axis west-east | 2882.56 x 1441.28 um, 4.155 mm2 | the same, kept by the ECO | the same, with every pin as in 1.0 ([frozen] ports, pins, pin order, outline) | the same, with every pin as in 1.0 | met, frozen |
+| Utilization on the floorplan | 62 % | 62.0 % (65.0 % routed) | 65.0 % routed | 62.0 % (63.0 % routed) | 61.8 % placed (63.8 % routed) | met |
+| Max transition | 0.8 ns data, 0.4 ns clock | no violation; clock pins 0.264 ns worst at slow | no violation; clock pins 0.264 ns | no violation; clock pins 0.337 ns worst at slow, register clock pins 94 ps at typical | no violation; tree pins 0.353 ns worst at slow, register clock pins 103 ps at typical | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, TopMetal1 and TopMetal2 power only | the same | the same | the same | met |
+| Static IR drop | 2 % per rail | 0.130 % VDD, 0.141 % VSS | 0.130 % VDD, 0.141 % VSS | 0.128 % VDD, 0.088 % VSS | 0.129 % VDD, 0.126 % VSS | met |
+| Clock trunks | Metal4 and Metal5 at 0.40 um width, 0.42 um spacing | 437 trunk nets, 0 pieces off the rule (runs/clock_trunks.txt) | 437 nets, 0 off the rule (runs/clock_trunks_eco1.txt) | 763 nets, 0 off the rule (runs/clock_trunks_lp.txt) | 869 nets, 0 off the rule (runs/clock_trunks_150.txt) | met |
+| DRC, LVS, antennas | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | met |
+| Testbench, coverage, mutants | sign-off's bars | 10 runs pass, 98.9 % lines and 96.1 % branches, 26 of 30 and 19 of 20 mutants caught | the same counts on the patched RTL and bench | 11 runs pass, 99.3 % lines and 96.2 % branches, 27 of 30 and 20 of 20 caught | 11 runs pass at 6.666 ns, 99.5 % lines and 96.4 % branches, 27 of 30 and 19 of 20 caught | met |
+| ECO changes | bounds of the ECO's own configuration | | 205 cells added (at most 220), 61 removed (at most 61), 0 moved (at most 0), 487 nets rerouted (at most 520), [frozen] ports, pins, pin order, outline, clock tree and placement unchanged | | | met |
+| Power at the sustained workload | reported for 1.0 and 1.1; at most 100.0 mW for 1.2; at most 118.4 mW at 150 MHz for 1.3 | 118.4 mW at the typical corner (estimate, zero-delay activity) | 118.4 mW, 33.4 mW idle (r09) | 89.4 mW, 12.3 mW idle | 104.0 mW at 150 MHz, 14.9 mW idle | met |
 
 Flat timing across a hierarchy has nothing to judge here, because the block is one flat level. The kit's extra DRC rules and its density rules are not run, as the sign-off configurations state for a die of this size. The shift figures are sign-off's, the least of its setup, recovery and output checks in that mode. Earlier versions of this table gave the data setup item alone for release 1.0 and called it a change from r06, which was wrong (run r08 now says why).
 
 ## RTL freeze
 
-The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um2 and the macro area 868,149 um2, so 62 % utilization needs a core of 3.972 mm2, which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 and 1.2 change it only through patches (`eco/eco1/`, `lp/rtl.patch`), applied to copies.
+The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um2 and the macro area 868,149 um2, so 62 % utilization needs a core of 3.972 mm2, which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 to 1.3 change it only through patches (`eco/eco1/`, `lp/rtl.patch`, `s150/rtl.patch`), applied to copies.
 
 ## Open items
 
-`signoff/pending` is empty. What remains is listed here and in the documents:
+`signoff/pending` holds one row of the project's own, which sign-off does not judge: release 1.3's link registers against the plan's 0.1 ns window. What remains is listed here and in the documents:
 
-- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. With release 1.2's added run all three draws meet the bar on release 1.1's and 1.2's RTL. Survivor 8 of seed 2 (`tracking` stuck at 1) can be shown only by a STATUS read at the first `pclk` edge after `rst_n`, which the locked testbench never places, and stays open.
+- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch `tracking` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had (`beam_open` set on completion, `job_loaded` inverted, `group_accumulate` and `ev_amplitude` without their resets, a state test in the converter's `flat_q`), which we have not argued.
+- Release 1.3's link registers lie -0.103 to +0.111 ns from the mean clock arrival at slow (-0.096 to +0.082 ns at fast), 11 ps outside the plan's 0.1 ns at slow (run r13, signoff/pending). Four further layouts reached 0.106 ns at best. Sign-off's own bound holds.
+- Release 1.3's worst setup path at slow is the recovery of the synchronized `rst_n` into the converter (+0.057 ns). We did not give the reset tree its own margin.
 - Release 1.2 leaves 1,483 flip-flops ungated, which take 8.0 mW at the workload (r11): 3.9 mW in the status block, encoder, register block and row FIFO and 2.4 mW in the front end. The register block's loads come straight from the AXI write ports and the row FIFO's skid and link registers' from `gs_ready`, and no gate enable may come from a port. The status counters change on many conditions, and we did not gate them.
 - Release 1.2's clock trunks are 35 % longer than release 1.0's (162.8 mm against 120.8 mm), because every gate takes a trunk. Its clock power fell by gating alone.
-- The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
+- The flow's final timing reads the constraints before the parasitics, so its port budgets count from a mean arrival found without wires. On release 1.3 it read -0.119 ns where sign-off read +0.116 ns on the same layout. Release 1.3's class report reads them in the right order and agrees with sign-off. The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
 - The LVS netlists of the hand-off are not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
 
 ## Hand-off
 
-`make handoff` builds the views that chip integration needs into `build/handoff/` from release 1.0's layout, `make handoff-eco1` builds them into `build/eco1/handoff/` from release 1.1's and `make handoff-lp` into `build/lp/handoff/` from release 1.2's, and each reads every view back: the final GDS, a LEF abstract, Liberty of the functional and the shift mode at the slow (derated), typical and fast corners, the routed netlist without fill and one with supply connections, SPEF from sign-off's extraction at each corner, and each mode's SDC. doc/integration.rst gives the pins, supply straps, clocks, budgets, scan chains, power and corners that go with them. `make handoff-lp` also holds release 1.2's LEF pins to release 1.0's. No view is committed.
+`make handoff` builds the views that chip integration needs into `build/handoff/` from release 1.0's layout, `make handoff-eco1` builds them into `build/eco1/handoff/` from release 1.1's, `make handoff-lp` into `build/lp/handoff/` from release 1.2's and `make handoff-150` into `build/s150/handoff/` from release 1.3's, and each reads every view back: the final GDS, a LEF abstract, Liberty of the functional and the shift mode at the slow (derated), typical and fast corners, the routed netlist without fill and one with supply connections, SPEF from sign-off's extraction at each corner, and each mode's SDC. doc/integration.rst gives the pins, supply straps, clocks, budgets, scan chains, power and corners that go with them. `make handoff-lp` and `make handoff-150` also hold their LEF pins to release 1.0's. Release 1.3's Liberty and SDC carry its 150 MHz clocks, and its SPEF is sign-off's extraction of its layout. No view is committed.
 
 ## Building and testing
 
@@ -66,10 +69,13 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check |
+| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3 |
 | `make signoff` | release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make signoff-eco1` | release 1.1: builds release 1.0's layout, applies the ECO patches to a copy and synthesizes it, runs the ECO stages on release 1.0's final database, then its whole sign-off, the own scripts on its layout and `make handoff-eco1` |
 | `make signoff-lp` | release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and `make handoff-lp` |
+| `make signoff-150` | release 1.3: builds its copy from release 1.2's with `s150/rtl.patch` and `s150/bench.patch`, synthesizes and lays it out to GDS against `s150/constraints/`, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts and the spare check on its layout and `make handoff-150` |
+| `make s150-judge`, `make s150-paths`, `make s150-paths-fails` | release 1.3's placement with the tree and no setup repair, and the worst path of each class of `s150/path_classes.txt` on it or on the final layout (`build/s150/judge/paths/`, `build/s150/flow/paths/`); the class report failing on damaged class lists |
+| `make s150-power`, `make s150-pictures`, `make s150-rtl-diff` | release 1.3's power split and idle run, its pictures with the SRAM clock leads and port clock buffers, and its RTL against release 1.2's |
 | `make lp-power`, `make eco1-power` | sign-off's power of release 1.2 or 1.1 split by unit, category and clock gate, for the workload and for an idle run with no beams (`build/lp/power/`, `build/eco1/power/`) |
 | `make lp-rtl-diff` | `build/lp/rtl.diff`, release 1.2's RTL against release 1.1's |
 | `make lp-pictures` | release 1.2's layout pictures, and its clock gates and spare cells drawn over the die (`build/lp/flow/pictures/`) |
@@ -81,7 +87,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | `make check-floorplan-fails`, `make check-route-fails` | plant faults and show the checks failing on each |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
-CI leaves to `make signoff-eco1` and `make signoff-lp` what it leaves to `make signoff` for release 1.0: the GDS, the whole sign-off (gate-level simulation, crossings, [frozen], timing at every corner, power, IR drop, DRC and LVS), the own scripts and the hand-off views.
+CI leaves to `make signoff-eco1`, `make signoff-lp` and `make signoff-150` what it leaves to `make signoff` for release 1.0: the GDS, the whole sign-off (gate-level simulation, crossings, [frozen], timing at every corner, power, IR drop, DRC and LVS), the own scripts and the hand-off views.
 
 ## Repository
 
@@ -96,6 +102,7 @@ CI leaves to `make signoff-eco1` and `make signoff-lp` what it leaves to `make s
 | `tools/` | everything that names the team's tools |
 | `eco/` | ECO 1.1: patches of the RTL, model and testbench, the changed registers and its make include |
 | `lp/` | release 1.2: its RTL patch, added cases and run, idle power case, stage scripts and settings in `lp/flow/`, and its make include |
-| `signoff/` | sign-off configurations of the three releases, locked limits, pending items |
+| `s150/` | release 1.3: its RTL and bench patches, constraints at 150 MHz, path classes, stage scripts and settings in `s150/flow/`, and its make include |
+| `signoff/` | sign-off configurations of the four releases, locked limits, pending items |
 | `doc/` | plan, interface, integration notes, review table, test plan |
 | `runs/` | run table, run records, the clock trunk record and pictures |
