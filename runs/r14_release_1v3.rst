@@ -120,5 +120,5 @@ What failed or was not checked
 - The link's port registers miss the plan's 0.1 ns window at slow by 11 ps (run r13, signoff/pending).
 - Five survivors of release 1.3's mutant draws are not argued (doc/verification.rst).
 - The ``rst_n`` tree has +0.057 ns at slow, the least margin of any path, and was not given its own.
-- The flow's final timing, release 1.0's stage, read the constraints before the parasitics and gave -0.120 ns at slow on this layout, so CI's route check failed on the release commit. A dry run of CI after the release found it. Release 1.3 now takes its own copy of the stage (s150/flow/timing.tcl), which reads the parasitics first. The layout and its DEF stay as they are, and the flow then reads +0.112 ns.
+- The flow's final timing, release 1.0's stage, read the constraints before the parasitics and gave -0.120 ns at slow on this layout, so CI's route check failed on the release commit. A dry run of CI after the release found it. Release 1.3 now takes its own copy of the stage (s150/flow/timing.tcl), which reads the parasitics first. The layout and its DEF stay as they are, and the flow then reads +0.112 ns. A dry run of CI on a clean clone of 52727d6 with an empty HOME then passed in 1,514 s, 399 s of it for release 1.3's steps, and built release 1.3's final DEF byte for byte (sha256 71ac7329...).
 - The hand-off LVS netlist is not run through the kit's LVS, and the kit's extra DRC rules are not run, as before.
