@@ -1,8 +1,5 @@
 read_db $env(DESIGN_DB)
 foreach lib $env(LIBS) { read_liberty $lib }
-set ::clock_tree_built 1
-read_sdc $env(SDC)
-set_propagated_clock [all_clocks]
 source $env(RC_SETTINGS)
 
 set name $env(SIGNOFF_MODE)_$env(SIGNOFF_CORNER)
@@ -10,9 +7,15 @@ set reports $env(FLOW_DIR)/reports
 file mkdir $reports
 
 # PARASITICS
+# The port budgets count from the mean clock arrival, which the constraints find when they are
+# read, so the parasitics come first. Read the other way round, release 1.3's port paths read up
+# to 0.24 ns below sign-off's.
 source [file dirname [info script]]/extraction.tcl
 extract_signoff_parasitics $reports/$name.spef
 read_spef $reports/$name.spef
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
 
 # PATHS
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $reports/setup_$name.txt

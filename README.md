@@ -56,7 +56,7 @@ The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-ma
 - Release 1.3's worst setup path at slow is the recovery of the synchronized `rst_n` into the converter (+0.057 ns). We did not give the reset tree its own margin.
 - Release 1.2 leaves 1,483 flip-flops ungated, which take 8.0 mW at the workload (r11): 3.9 mW in the status block, encoder, register block and row FIFO and 2.4 mW in the front end. The register block's loads come straight from the AXI write ports and the row FIFO's skid and link registers' from `gs_ready`, and no gate enable may come from a port. The status counters change on many conditions, and we did not gate them.
 - Release 1.2's clock trunks are 35 % longer than release 1.0's (162.8 mm against 120.8 mm), because every gate takes a trunk. Its clock power fell by gating alone.
-- Release 1.0's final timing stage reads the constraints before the parasitics, so its port budgets count from a mean arrival found without wires. On release 1.3's layout it read -0.120 ns where sign-off read +0.057 ns, and the route check of CI failed on it. Release 1.3 takes its own copy of the stage (s150/flow/timing.tcl), which reads them the other way round and gives +0.112 ns on the flow's extraction. Releases 1.0 to 1.2 keep theirs, whose port paths keep over 0.4 ns at sign-off. The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
+- The flow's final timing stage reads the parasitics before the constraints in every release (run r15), so that its port budgets count from the mean clock arrival with wires, as sign-off's do. Read the other way round it gave -0.120 ns at slow on release 1.3's layout, where sign-off reads +0.057 ns. At slow it now reads +0.879, +0.879, +0.456 and +0.112 ns on the layouts of releases 1.0 to 1.3, against sign-off's +0.869, +0.867, +0.401 and +0.057 ns. The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
 - The LVS netlists of the hand-off are not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
 
 ## Hand-off
