@@ -205,4 +205,4 @@ prst_n alone
 Both
   Each domain follows its own rule, in any order and overlap.
 
-While a domain is in reset its ports take nothing: ``s_axi_*ready`` are low, ``bf_valid`` is ignored, and ``gs_valid`` and ``ev_valid`` are low.
+While a domain is in reset its ports take nothing: ``s_axi_*ready`` are low, ``bf_valid`` is ignored, and ``gs_valid`` and ``ev_valid`` are low. ``ev_flag``, ``ev_time`` and ``ev_amplitude`` are 0 in reset and stay 0 until the next event, and between events they hold the last event's values.

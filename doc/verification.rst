@@ -396,6 +396,17 @@ The same mutant, release 1.2's bench                     PASS, 15 of 15 items
 
 The test's own checks were seen to fail on bad inputs: with one read delay only, the edge coverage check fails on R + 4 to R + 9, and an RTL that never answers a STATUS read fails the response check.
 
+Event payload after ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch also adds lines to the ``reset_clk`` run's gate event test, which applies eight ``rst_n``-only resets at offsets around a triggered event. After each reset it expects ``ev_flag``, ``ev_time`` and ``ev_amplitude`` at 0 before the next beam, as the interface specification's Resets section now states, and it fails when no event with a non-zero amplitude left before any of the resets, since the check would then have nothing to clear. With ``ev_amplitude``'s reset removed (survivor 16 of seed 3), the payload holds the cut beam's amplitude:
+
+.. code-block:: text
+
+   ERROR cycle 9089, case stall: rst_n at 3 samples after the trigger: ev_flag 0, ev_time 0000, ev_amplitude ebbe after the reset, expected 0
+
+It fails at five of the eight offsets from a start of zeros and at all eight from a start of ones. With an ``ev_amplitude`` that never loads, the guard fails instead. On release 1.3's RTL the bench passes (15 of 15 items, every run BENCH PASS), two of the resets cut a beam whose event had left, and sign-off's gate-level runs of the patched bench passed 22 of 22 items. The ``reset_clk`` run took 1.56 s of simulation, against 1.55 s before (run r15).
+
 Runs on release 1.3's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -429,22 +440,35 @@ Seed Number Place                        Mutant                                 
 1    14     encoder.sv:76                ``count_down`` without its reset                              Argued, release 1.0
 1    15     template_broadcast.sv:100    ``group_first`` without its reset                             Argued, release 1.0
 1    30     clock_gate.sv:9              A lane product gate's test pin stuck at 1                     Argued, release 1.2
-1    110    backwall_gates.sv:93         ``beam_open`` set instead of cleared when a beam completes    Not argued
+1    110    backwall_gates.sv:93         ``beam_open`` set instead of cleared when a beam completes    Argued (9), proof
 2    4      clock_gate.sv:9              A lane product gate's test pin inverted                       Argued, release 1.2
 2    6      grid.sv:121                  ``band_start`` held at 0                                      Argued (1)
 2    19     grid_ram.sv:41               Read flag of grid bank 3 inverted                             Argued (3)
-2    94     correlator.sv:161            ``job_loaded`` inverted                                       Not argued
-3    0      template_broadcast.sv:100    ``group_accumulate`` without its reset                        Not argued
+2    94     correlator.sv:161            ``job_loaded`` inverted                                       Argued (4), proof
+3    0      template_broadcast.sv:100    ``group_accumulate`` without its reset                        Argued (5)
 3    9      clock_gate.sv:9              A lane product gate's test pin stuck at 1                     Argued, release 1.2
-3    16     event_output.sv:39           ``ev_amplitude`` without its reset                            Not argued
-3    91     converter.sv:172             ``state == MAGNITUDE`` inverted in the logic of ``flat_q``    Not argued
+3    16     event_output.sv:39           ``ev_amplitude`` without its reset                            reset_clk
+3    91     converter.sv:172             ``state == MAGNITUDE`` inverted in the logic of ``flat_q``    Argued (8), proof
 ==== ====== ============================ ============================================================= ======================
 
-Seed 1 is the default draw. Line numbers are those of release 1.3's copy. The survivors marked not argued were drawn for the first time in release 1.3's draws, in RTL that release 1.2 already had, and we have not shown why no port sees them. Seed 2 draws ``tracking`` stuck at 1 again, as its number 10, and the ``reset_clk`` run catches it (s150_mutants_seed2).
+Seed 1 is the default draw. Line numbers are those of release 1.3's copy, and the numbered arguments are those of release 1.1 above. Seed 2 draws ``tracking`` stuck at 1 again, as its number 10, and the ``reset_clk`` run catches it. Survivor 16 of seed 3 is caught by the payload check above, and that draw now catches 28 of 30. Seeds 1 and 2 stay at 27 of 30, and every draw at 19 of 20 (run r15).
+
+Survivor 110 of seed 1 is new, since the backwall gates came with release 1.2:
+
+9. With ``beam_open`` set again when a beam completes, the buffer sets see extra completion pulses from that edge until the next ``bf_first``. No beam is open for writing then, so no set is claimed or abandoned, and the only register that changes is the completion flag of the empty slot 0 of the job queue. A claim clears that flag before the slot is valid again, and a shift copies slot 1's flag into it, so the job valid flags, the sets and the records never differ.
+
+For survivors 110, 94 and 91 a property or equivalence proof was run in run r15, each on a scratch copy of the units concerned with the RTL's assertions removed, a start from reset and an own latch model of the clock gate cell. These proofs are not part of the repository, and a check was seen to fail on a visible mutant in each harness:
+
+- 110: the original and the mutated backwall gates with the buffer sets side by side, every output compared, the inputs reduced to one repeated free bit. The proof passed, and a visible mutation in the same harness failed at step 3.
+- 94: at each ``pass_end``, ``mask_floor`` equals the value that the current job gives. It passed by induction at depth 4 on the original and on the mutant, with the lanes and peak search cut and ``scan_en`` held at 0. The stronger claim that it holds in every running cycle passed on the original and failed on the mutant.
+- 91: in SPACING, ``flat_q`` equals the test of ``curvature_q`` against 0. It passed on both, and the same claim in DIVIDE passed on the original and failed on the mutant.
+
+Survivor 0 of seed 3 has no proof. We ran release 1.3's RTL beside copies with each of the five mutants and compared every port in every ``clk`` cycle, over the eleven runs from starts of zeros and of ones and 96 more runs with 576 added ``rst_n`` cuts in the correlator and converter. The stale accumulate flag was present in 360,224 cycles and the accumulators differed in 13,860, none of them at a read by the peak search, and no port differed in any cycle. In the same runs survivors 110, 94 and 91 changed no port, and survivor 16 changed a port in all 96 cut runs.
 
 Not checked
 ~~~~~~~~~~~
 
-- Five survivors of release 1.3's draws, marked above, are not argued.
+- Survivor 0 of seed 3 (``group_accumulate`` without its reset) is argued and compared in simulation, with no proof. The proofs of survivors 110, 94 and 91 cover the units concerned, and the step from their claims to the ports rests on our reading of the RTL. The mutants were written by hand from sign-off's descriptions, not taken from sign-off's own mutated netlists.
+- The payload check runs only after ``rst_n``-only resets in the ``reset_clk`` run.
 - The bench still places no AXI access at the first ``pclk`` edge after ``rst_n`` outside the new test, and its existing first-edge probes count from one edge later than the interface specification's R + 2, as their wait routine uses a third bench stage. The new test counts from R itself.
 - STATUS bits 31:12 and 7:2 have no field in the interface specification. The new test compares the whole word with the register's reset value 0.

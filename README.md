@@ -51,7 +51,7 @@ The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-ma
 
 `signoff/pending` holds one row of the project's own, which sign-off does not judge: release 1.3's link registers against the plan's 0.1 ns window. What remains is listed here and in the documents:
 
-- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch `tracking` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had (`beam_open` set on completion, `job_loaded` inverted, `group_accumulate` and `ev_amplitude` without their resets, a state test in the converter's `flat_q`), which we have not argued.
+- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch `tracking` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had. Its bench lines now catch `ev_amplitude` without its reset, three more (`beam_open` set on completion, `job_loaded` inverted, a state test in the converter's `flat_q`) are argued with a proof of the units concerned, and `group_accumulate` without its reset is argued and compared in simulation only (run r15).
 - Release 1.3's link registers lie -0.103 to +0.111 ns from the mean clock arrival at slow (-0.096 to +0.082 ns at fast), 11 ps outside the plan's 0.1 ns at slow (run r13, signoff/pending). Four further layouts reached 0.106 ns at best. Sign-off's own bound holds.
 - Release 1.3's worst setup path at slow is the recovery of the synchronized `rst_n` into the converter (+0.057 ns). We did not give the reset tree its own margin.
 - Release 1.2 leaves 1,483 flip-flops ungated, which take 8.0 mW at the workload (r11): 3.9 mW in the status block, encoder, register block and row FIFO and 2.4 mW in the front end. The register block's loads come straight from the AXI write ports and the row FIFO's skid and link registers' from `gs_ready`, and no gate enable may come from a port. The status counters change on many conditions, and we did not gate them.
