@@ -20,6 +20,7 @@ r11   78c41b2    64    release   +0.401    0         +0.091         0        0  
 r12   240755e    64    routed    +0.019    0         +0.109         0        0     1.64 mm2    63.2 %
 r13   0e56e56    64    sign-off  +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
 r14   0e56e56    64    release   +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
+r15   b1bc2ee    64    sign-off  +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -38,3 +39,4 @@ Records:
 - r12_baseline_150.rst: release 1.2's RTL and flow at 150 MHz, the worst path of each class placed and routed. From r12 on, slack is at 150 MHz.
 - r13_implementation_150.rst: release 1.3's RTL, synthesis, clock tree and ECO changes, each for a class of r12, the fourteen layouts and the recorded sign-off (SIGNOFF PASS, 104.03 mW).
 - r14_release_1v3.rst: the release run of all four releases from one fresh clone (SIGNOFF PASS each), and release 1.3's timing by mode and corner, SRAM slack by type, clocks, cells, power and pictures.
+- r15_ci_disk_and_survivors.rst: CI stopped by a full disk, the flow's final timing with the parasitics first in every release, the answers to release 1.3's five mutant survivors (one new payload check, three proofs, one simulation argument), and release 1.3's sign-off with the new bench (SIGNOFF PASS).
