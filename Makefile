@@ -196,12 +196,14 @@ $(FLOW_DIR)/checks/route.txt: $(FLOW_DIR)/reports/final_timing.txt $(call sum,$(
 # freeze, and the mutants of the RTL. Each run of the sign-off command gets its own folder,
 # because a run empties its folder first.
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function -j $(CHECK_JOBS)
 
 mutants:
-	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(CHECK_JOBS)
 
 # CI
+# The function checks take this many jobs.
+CHECK_JOBS ?= $(THREADS)
 # Release 1.0's steps, then ECO 1.1's on the layout that they built, then releases 1.2 and 1.3
 # from their own synthesis. Each step's wall time goes to logs/ci_times.txt.
 CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence \
@@ -317,3 +319,4 @@ include flow/handoff.mk
 include eco/eco1.mk
 include lp/lp.mk
 include s150/s150.mk
+include eco/eco2/eco2.mk

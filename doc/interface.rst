@@ -48,7 +48,7 @@ Addresses are byte offsets. Bits 1:0 of an address are ignored. An address that 
 ====== ==================== ====== ============ ==========================================
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ==========================================
-0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV, 7:0 lane count
+0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4: 3), 7:0 lane count
 0x004  CTRL                 RW     0            0 ENABLE, 1 FLUSH (write 1, reads FLUSH_BUSY)
 0x008  STATUS               RO/W1C 0            see below
 0x00C  COUNT_CLEAR          WO     0            write 1 clears: 0 BEAM_COUNT, 1 BEAM_DROPS, 2 LOW_DROPS, 3 HIGH_DROPS
@@ -128,9 +128,12 @@ Spacing and thickness
   ======= =========== =================================================================================
   1.0     0x5643_01LL clamp(floor(P x VELOCITY_SCALE / 65536), 0, 0xFFFE), truncated
   1.1     0x5643_02LL clamp(floor((P x VELOCITY_SCALE + 32768) / 65536), 0, 0xFFFE), rounded to nearest
+  1.4     0x5643_03LL As 1.1, and a result of 0 makes no grid update
   ======= =========== =================================================================================
 
-  Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down.
+  Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down. Releases 1.2 and 1.3 keep the rule and ID of release 1.1.
+
+  In release 1.4 a result of 0 is no reading. The beam makes no grid update and counts no drop, as when neither correlation passes quality. The result is 0 exactly when P x VELOCITY_SCALE is below 32,768, which includes every negative P, so a product of 32,767 makes no update and one of 32,768 reads 1. No wall can be measured as 0 from the spacing of two backwall echoes, and a 0 kept in the minimum map would hide every true reading of its cell until the row retires.
 
 A beam takes 2 x P x (64 + LANES) cycles in the correlator, where P = ceil(192 / LANES). The lane count is given in the ID register. With back-to-back beams of that many samples, at one sample per cycle, window 3 ending on the last sample and window 1 opening at least 16 samples after ``bf_first``, no beam is dropped. In general a beam is not dropped for lack of a set when G_3 + 256 - G_1 + 16 is no more than the beam interval.
 
@@ -144,7 +147,7 @@ The grid holds 128 rows by 64 beams of 16-bit thickness. A cell that holds no re
 - A result for a row below the tail is dropped, adds one to LOW_DROPS and sets LOW_DROP. The row that is being retired counts as below the tail from the moment its retirement starts. An update already in progress on that row completes before the retirement reads the row.
 - A result for a row above tail + 127 makes that row the head and waits until every row up to 128 rows below it has been retired and cleared, and is then written. If the FIFO holds 16 rows when such a result arrives, retirement is stalled, and the result is dropped instead, adds one to HIGH_DROPS and sets HIGH_DROP, and the head does not move.
 - While head - tail is 128 or more, the tail row is retired: its 64 cells are read out to the FIFO, and the tail moves up by one. The row's cells are then cleared to 0xFFFF, and only then can a newer row use the same storage. A full FIFO stalls retirement and never loses a row.
-- A result that makes no update (neither correlation passed quality) only completes its beam.
+- A result that makes no update (neither correlation passed quality, or from release 1.4 a thickness of 0) only completes its beam.
 
 FLUSH
   Writing 1 to CTRL.FLUSH sets FLUSH_BUSY. The grid first waits until every beam that started before the write has completed, which means that it has updated the grid, made no update, or been dropped. It then retires every band row in row order, including rows that become the head while it runs. FLUSH_BUSY clears, and the band is empty, once the head row has been read out and cleared. A FLUSH written while FLUSH_BUSY is set has no further effect. A FLUSH with an empty band and no beam in flight completes at once.

@@ -130,10 +130,10 @@ $(ECO1_FLOW)/checks/equivalence.txt: $(ECO1_NETLIST) $(call sum,$(ECO1_FINAL).v 
 # pending list, as release 1.0's are run
 .PHONY: eco1-function eco1-mutants eco1-check-route
 eco1-function: $(ECO1_SRC)/design.json
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(THREADS)
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $(CHECK_JOBS)
 
 eco1-mutants: $(ECO1_SRC)/design.json
-	signoff run signoff/$(TOP)_eco1.toml --only coverage,mutants --out build/signoff/eco1_mutants -j $(THREADS)
+	signoff run signoff/$(TOP)_eco1.toml --only coverage,mutants --out build/signoff/eco1_mutants -j $(CHECK_JOBS)
 
 eco1-check-route: $(ECO1_FLOW)/reports/final_timing.txt
 	tclsh flow/check_route.tcl $(TOP)_eco1 $(ECO1_FLOW)/reports/route_summary.txt $< signoff/pending

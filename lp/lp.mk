@@ -103,10 +103,10 @@ lp-equivalence: lp-layout
 
 # CHECKS
 lp-function: lp-source
-	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/signoff/lp_function -j $(THREADS)
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench --out build/signoff/lp_function -j $(CHECK_JOBS)
 
 lp-mutants: lp-source
-	signoff run signoff/$(TOP)_lp.toml --only coverage,mutants --out build/signoff/lp_mutants -j $(THREADS)
+	signoff run signoff/$(TOP)_lp.toml --only coverage,mutants --out build/signoff/lp_mutants -j $(CHECK_JOBS)
 
 # SIGN-OFF
 # Releases 1.0 and 1.1 are built first from the same checkout, since [frozen] reads release 1.0's

@@ -148,10 +148,10 @@ s150-equivalence: s150-layout
 
 # CHECKS
 s150-function: s150-source
-	signoff run signoff/$(TOP)_150.toml --only lock,design,bench --out build/signoff/s150_function -j $(THREADS)
+	signoff run signoff/$(TOP)_150.toml --only lock,design,bench --out build/signoff/s150_function -j $(CHECK_JOBS)
 
 s150-mutants: s150-source
-	signoff run signoff/$(TOP)_150.toml --only coverage,mutants --out build/signoff/s150_mutants -j $(THREADS)
+	signoff run signoff/$(TOP)_150.toml --only coverage,mutants --out build/signoff/s150_mutants -j $(CHECK_JOBS)
 
 s150-spares: s150-layout
 	python3 scripts/check_spares.py $(S150_FINAL).def $(S150_FLOW)/reports/spares.txt --lef $(CELL_LEF) --minimum $(LP_SPARES_MINIMUM)

@@ -186,6 +186,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions")
     parser.add_argument("--minimum", type=int, required=True, help="fewest spare cells that pass")
+    parser.add_argument("--used", help="spares that a metal-only fix has wired, one name first on each line")
     arguments = parser.parse_args()
     try:
         masters = lef_pins(arguments.lef)
@@ -194,6 +195,18 @@ def main():
             if master not in masters:
                 raise Unparsed(f"{name}: master {master} is in no LEF given")
         components, pin_nets, net_pins = read_def(arguments.def_file, set(listed))
+        used = set()
+        if arguments.used:
+            with open(arguments.used) as text:
+                for line in text:
+                    words = line.split()
+                    if not words or words[0].startswith("#"):
+                        continue
+                    if words[0] not in listed or listed[words[0]][0] != "spare":
+                        raise Unparsed(f"{arguments.used}: {words[0]} is no listed spare cell")
+                    used.add(words[0])
+            if not used:
+                raise Unparsed(f"{arguments.used} names no spare cell")
     except (Unparsed, IndexError, OSError) as error:
         print(f"FAIL {arguments.def_file} with {arguments.report} could not be read: {error}")
         return 1
@@ -205,6 +218,8 @@ def main():
         "cells stand elsewhere than the report gives": [],
         "spare inputs are not on a tie cell's output net": [],
         "spare outputs have a net": [],
+        "used spares have an output with no net": [],
+        "used spares have an input with no net": [],
         "spare cells of the DEF are not in the report": [],
     }
     for name, (kind, master, x, y, orientation) in sorted(listed.items()):
@@ -227,6 +242,11 @@ def main():
             continue
         for pin, direction in sorted(masters[master].items()):
             net = pin_nets.get((name, pin))
+            if name in used:
+                # A used spare's inputs may take any net, and its output must drive one.
+                if net is None:
+                    faults[f"used spares have an {direction.lower()} with no net"].append(f"{name}/{pin}")
+                continue
             if direction == "INPUT":
                 drivers = [] if net is None else [
                     (cell, cell_pin) for cell, cell_pin in net_pins[net]
@@ -256,6 +276,11 @@ def main():
         print(f"FAIL {len(spares)} spare cells are fewer than the minimum of {arguments.minimum}")
     if failed:
         return 1
+    if used:
+        print(f"PASS {len(spares)} spare cells, at least {arguments.minimum}, each placed where the report gives it; "
+              f"{len(used)} used, each output driving a net; {len(spares) - len(used)} free, every input on a tie "
+              f"cell's net and no output connected")
+        return 0
     print(f"PASS {len(spares)} spare cells, at least {arguments.minimum}, each placed where the report gives it, "
           f"every input on a tie cell's net and no output connected")
     return 0
