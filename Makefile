@@ -320,3 +320,4 @@ include eco/eco1.mk
 include lp/lp.mk
 include s150/s150.mk
 include eco/eco2/eco2.mk
+include tests/proofs/proofs.mk

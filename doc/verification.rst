@@ -457,18 +457,185 @@ Survivor 110 of seed 1 is new, since the backwall gates came with release 1.2:
 
 9. With ``beam_open`` set again when a beam completes, the buffer sets see extra completion pulses from that edge until the next ``bf_first``. No beam is open for writing then, so no set is claimed or abandoned, and the only register that changes is the completion flag of the empty slot 0 of the job queue. A claim clears that flag before the slot is valid again, and a shift copies slot 1's flag into it, so the job valid flags, the sets and the records never differ.
 
-For survivors 110, 94 and 91 a property or equivalence proof was run in run r15, each on a scratch copy of the units concerned with the RTL's assertions removed, a start from reset and an own latch model of the clock gate cell. These proofs are not part of the repository, and a check was seen to fail on a visible mutant in each harness:
+The proofs of survivors 110, 94 and 91 are kept in tests/proofs. Each reads a copy of release 1.3's RTL in build/proofs, and each mutant is a patch of one or two lines, written by hand from sign-off's description. ``make s150-proofs`` runs every proof on the original RTL and on the survivor, and all six runs must hold. ``make s150-proofs-fails`` runs each proof on a visible mutant of the same unit, and all three must be refuted with a trace from reset. A proof that ends undecided, crashes or runs out of time fails either target.
 
-- 110: the original and the mutated backwall gates with the buffer sets side by side, every output compared, the inputs reduced to one repeated free bit. The proof passed, and a visible mutation in the same harness failed at step 3.
-- 94: at each ``pass_end``, ``mask_floor`` equals the value that the current job gives. It passed by induction at depth 4 on the original and on the mutant, with the lanes and peak search cut and ``scan_en`` held at 0. The stronger claim that it holds in every running cycle passed on the original and failed on the mutant.
-- 91: in SPACING, ``flat_q`` equals the test of ``curvature_q`` against 0. It passed on both, and the same claim in DIVIDE passed on the original and failed on the mutant.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
 
-Survivor 0 of seed 3 has no proof. We ran release 1.3's RTL beside copies with each of the five mutants and compared every port in every ``clk`` cycle, over the eleven runs from starts of zeros and of ones and 96 more runs with 576 added ``rst_n`` cuts in the correlator and converter. The stale accumulate flag was present in 360,224 cycles and the accumulators differed in 13,860, none of them at a read by the peak search, and no port differed in any cycle. In the same runs survivors 110, 94 and 91 changed no port, and survivor 16 changed a port in all 96 cut runs.
+   * - Survivor
+     - Claim
+     - Method
+   * - 110
+     - The backwall gates and buffer sets as the front end connects them drive the same values as release 1.3's on every output and on every signal between them but ``complete``, in every cycle after one ``clk`` tick with ``rst_n`` low, for any inputs, ``scan_en`` among them.
+     - The equivalence checker in its reset mode, with registers not paired one to one. Its second design is the survivor's synthesized netlist, which a first run proves equal to the survivor's RTL in the same mode.
+   * - 94
+     - At every pass end of the correlator, ``mask_floor`` holds the bounds of the current job: MIN_SPACING + TEMPLATE_OFFSET - (far gate - near gate), held to 0..192, for both echo pairs.
+     - sby, k-induction at depth 8 with four lemmas, the last of which holds the bounds in every running cycle but cycle 1 of a job. The lanes, the broadcast tree and the peak search are cut at their outputs, and ``scan_en`` is held at 0.
+   * - 91
+     - In SPACING, ``flat_q`` of the converter equals the test of ``curvature_q`` against 0.
+     - sby, PDR.
+
+The property proofs start with ``rst_n`` low in the first cycle and model the kit's clock gate cell as a latch and an AND. They drop the RTL's own checks, which read ``peak_valid`` and ``beam_done``, inputs that are free or cut here. Each also covers its claim's condition from reset, so that a claim that never applies cannot pass: the first pass end is reached at step 129, and SPACING at step 14. The correlator's proof needs ``scan_en`` at 0, because a scan shift loads the job registers in every cycle, and with ``scan_en`` free the original fails it. Unlike the scratch proof of run r15, the proof of survivor 110 leaves every input free and takes the clock gate cell from the kit's Liberty.
+
+==================== ==================================================================== ======
+Run                  Result                                                               Time
+==================== ==================================================================== ======
+110, original        Equal from reset                                                     0 s
+110, survivor        Equal from reset, the checker's certificate accepted                 8 s
+94, original         Proved by k-induction, first pass end reached at step 129            18 s
+94, survivor         Proved by k-induction, first pass end reached at step 129            18 s
+91, original         Proved by PDR, SPACING reached at step 14                            1 s
+91, survivor         Proved by PDR, SPACING reached at step 14                            1 s
+==================== ==================================================================== ======
+
+``make s150-proofs`` took 46 s and 48 s in two runs on 4 cores, most of it in the two covers of the correlator (15 s to 16 s each).
+
+======= ================================================================== ================================================ ======
+Proof   Visible mutant                                                     Result                                           Time
+======= ================================================================== ================================================ ======
+110     ``beam_open`` set instead of cleared when a beam ends on a failed  Not equivalent, ``beam_ended`` differs           0 s
+        search or for want of a set (backwall_gates.sv:112)
+94      The bounds' clock gate enabled by ``start`` instead of             The bounds lemma fails at step 5                 2 s
+        ``job_loaded`` (correlator.sv:171), so the bounds load from the
+        previous job
+91      ``flat_q`` loaded in CURVATURE instead of MAGNITUDE                The claim fails at step 15                       1 s
+        (converter.sv:174), before the curvature is final
+======= ================================================================== ================================================ ======
+
+``make s150-proofs-fails`` took 3 s to 4 s. The correlator's visible mutant fails a lemma, not the pass-end claim itself, since a base case of depth 8 ends long before the first pass end. The targets were also seen to fail on an undecided proof (a 3 s time-out on the correlator's cover, a 1 s budget on survivor 110), on a visible mutant replaced by the survivor, and on a patch that no longer applies.
+
+Survivor 0 of seed 3 has no proof and no bench test. The broadcast tree's outputs reach the lanes alone, and the peak search reads the accumulators only from ``pass_done`` on. After an ``rst_n``-only reset in mid-pass the stale flag makes lanes add one product at the first edge of the next job, and the first template sample of that pass restarts each accumulator long before its first ``pass_done``, so no port can show the mutant in any cycle (argument 5). We ran release 1.3's RTL beside copies with each of the five mutants and compared every port in every ``clk`` cycle, over the eleven runs from starts of zeros and of ones and 96 more runs with 576 added ``rst_n`` cuts in the correlator and converter. The stale accumulate flag was present in 360,224 cycles and the accumulators differed in 13,860, none of them at a read by the peak search, and no port differed in any cycle. In the same runs survivors 110, 94 and 91 changed no port, and survivor 16 changed a port in all 96 cut runs.
 
 Not checked
 ~~~~~~~~~~~
 
-- Survivor 0 of seed 3 (``group_accumulate`` without its reset) is argued and compared in simulation, with no proof. The proofs of survivors 110, 94 and 91 cover the units concerned, and the step from their claims to the ports rests on our reading of the RTL. The mutants were written by hand from sign-off's descriptions, not taken from sign-off's own mutated netlists.
+- Survivor 0 of seed 3 (``group_accumulate`` without its reset) is argued and compared in simulation only. No port shows it, so no bench test can catch it, and it has no proof.
+- The proofs cover the units concerned. For survivor 110 the claim holds at every output of the pair and every signal between its units but ``complete``. For survivors 94 and 91 the step from the claim to the ports rests on our reading of the RTL: ``mask_floor`` is read only through ``unmask`` into ``finished_unmask`` at a pass end, and ``flat_q`` only through ``delta`` into the spacing registers in SPACING.
+- The mutants are patches written by hand from sign-off's descriptions, not taken from sign-off's own mutated netlists.
+- The property proofs rest on an own latch model of the clock gate cell, and the correlator's proof on ``scan_en`` held at 0 and on the cut of the lanes, the broadcast tree and the peak search, which leaves their outputs free.
 - The payload check runs only after ``rst_n``-only resets in the ``reset_clk`` run.
 - The bench still places no AXI access at the first ``pclk`` edge after ``rst_n`` outside the new test, and its existing first-edge probes count from one edge later than the interface specification's R + 2, as their wait routine uses a third bench stage. The new test counts from R itself.
 - STATUS bits 31:12 and 7:2 have no field in the interface specification. The new test compares the whole word with the register's reset value 0.
+
+Release 1.4
+-----------
+
+Release 1.4 makes two changes to release 1.3's function, as the interface specification states under Spacing and thickness and in its register map. A thickness result of 0 is no reading, so the beam makes no grid update and counts no drop, and ID gives version 3. The model and bench changes are patches in eco/eco2/ beside the RTL patch. make applies all three to a copy of release 1.3's sources in build/eco2/src and regenerates the copy's cases with the patched model. No two patches touch the same file.
+
+We changed the following:
+
+- The model's grid update handles a thickness of 0 as it handles a beam whose correlations both fail quality: no update, no band start, no move of the head and no drop count. The thickness itself is still computed by release 1.1's rule, so a case can check it. ID reads 0x5643_03LL, and the self-test expects 0x5643_0327 at 39 lanes.
+- The overlap case's beam with a negative spacing now makes no update, and its check expects that. Its cell (row 0, beam 29) streams as ffff instead of 0000. No other case of release 1.3 has a reading of 0, so their .exp files change only in the ID line.
+- The testbench expects 0x5643_03 in ID[31:8], where it checks the lane count at the start of every case and in the read at the first edge after ``prst_n``.
+- The new ``zero`` case is played in the third run, which becomes ``+test=config,sweep,rounding,zero +seed=2``. The bench keeps its eleven runs.
+
+Zero case
+~~~~~~~~~
+
+The case has 21 beams. Four true readings are written into row 1 first, and zero readings then land on those cells and on empty ones. The generator takes each beam's spacing P from the model and picks the VELOCITY_SCALE that the beam needs, and it checks every product, reading and outcome before it writes the files. Short beams have echoes 16 to 18 samples apart, gate delays of 72, 88 and 104, MIN_SPACING 12 and a VELOCITY_SCALE of floor(32767 / P), which puts the product just below half. Negative beams use the overlap case's self-match, admitted with MIN_SPACING 0 and cut by the template start, at VELOCITY_SCALE 0xFFFF. The boundary beams at scale 1 have echoes 128 samples apart, and the full-scale beam has echoes 258 samples apart as in the rounding case.
+
+==== === ==== ====== ====== ============= =========== =========================================================================
+Beam Row Cell P      Scale  Product       Release 1.4 What it tells apart
+==== === ==== ====== ====== ============= =========== =========================================================================
+0    1   1    52,469 0x1DA0 0x17B7_DA20   Reads 17b8  A true reading that beam 4 must keep
+1    1   3    51,733 0x1DA0 0x1762_AE20   Reads 1763  A true reading that beam 6 must keep
+2    1   8    49,888 0x1DA0 0x168D_2C00   Reads 168d  A true reading that beam 8 must keep
+3    1   11   49,403 0x1DA0 0x1655_0BE0   Reads 1655  A true reading that beam 11 must lower to 1
+4    1   1    4,093  0x0008 0x7FE8        Keeps 17b8  A short spacing on a reading, and a test of the whole product
+5    1   2    4,250  0x0007 0x7436        Stays ffff  A short spacing on an empty cell
+6    1   3    -21    0xFFFF 0 (cleared)   Keeps 1763  A negative mean of both correlations on a reading
+7    1   4    -20    0xFFFF 0 (cleared)   Stays ffff  The same on an empty cell
+8    1   8    32,767 0x0001 0x7FFF        Keeps 168d  The boundary from below
+9    1   9    32,768 0x0001 0x8000        Reads 0001  A zero test without bit 15, or on bits 31:16 alone
+10   1   10   4,681  0x0007 0x7FFF        Stays ffff  The boundary from below at another scale
+11   1   11   4,096  0x0008 0x8000        Reads 0001  The design review's case M1, on a reading
+12   1   12   66,047 0xFE05 0x1_0000_0BFB Reads fffe  A zero test on bits 31:16, or on bits 31:15 without the saturation
+13   0   13   4,349  0x0007 0x76EB        No drop     A zero below the tail, which must not count in LOW_DROPS
+14   0   14   49,776 0x1DA0 0x1680_3600   Low drop    A true reading below the tail, so that LOW_DROPS reads 1
+15   0   0    -21    0xFFFF 0 (cleared)   No band     A zero on an empty band, which must start none
+16   130 16   50,241 0x1DA0 0x16B6_05A0   Starts band The band of the full FIFO
+17   260 15   4,448  0x0007 0x79A0        No wait     A zero above tail + 127, which must neither move the head nor retire rows
+18   273 17   50,641 0x1DA0 0x16E4_4FA0   Reads 16e4  Waits for 16 retirements, which fill the FIFO while gs_ready is low
+19   281 18   4,555  0x0007 0x7C8D        No drop     A zero on a full FIFO, which must not count in HIGH_DROPS
+20   281 19   51,604 0x1DA0 0x1753_C080   High drop   A true reading on a full FIFO, so that HIGH_DROPS reads 1
+==== === ==== ====== ====== ============= =========== =========================================================================
+
+Row 1 is streamed by the FLUSH after beam 14, and rows 130 to 273 by the FLUSH at the end, once ``gs_ready`` is high again. Every check of the case in the generator was seen to fail on a bad input: the zero test on the whole product, on bits 31:16, on bits 40:16 and on bits 31:15 without saturation, the small scales written one higher and one lower, MIN_SPACING 16 for the negative beams, ``ready 0`` left out, and the full-scale scale one lower. The model with release 1.3's grid update refuses the case, since the result for row 273 then waits behind a full FIFO.
+
+Runs
+~~~~
+
+======================================= ==================================== ===============================================================
+Run                                     Sources                              Result
+======================================= ==================================== ===============================================================
+lock, design and bench                  Release 1.4 copy                     PASS, 11 of 11 runs, beam_cycles 768, event latency 5 (eco2_tb/function)
+design and bench                        The copy with release 1.3's RTL      FAIL, 0 of 11 runs pass (eco2_tb/r13/signoff)
+bench, three hand-made mutants          The copy with one mutant each        FAIL on every mutant, each in the third run (eco2_tb/recipe/hand_mutants)
+coverage                                Release 1.4 copy                     PASS, lines 99.5 % (1135 of 1141), branches 96.4 % (485 of 503) (eco2_tb/mutants)
+mutants, default draw                   Release 1.4 copy                     PASS, 27 of 30 caught with 1 equivalent and 1 set aside, control 19 of 20 with 2 equivalent (eco2_tb/mutants)
+lock, design and bench (release 1.3)    Release 1.3                          PASS, 11 of 11 runs (eco2_tb/before_s150), for the times below
+======================================= ==================================== ===============================================================
+
+The names in brackets are the folders of sign-off's reports under build/. Times are the Verilator wall times in each run's log:
+
+============================== ========= =========
+Run                            1.3 bench 1.4 bench
+============================== ========= =========
+Third run                      1.12 s    1.71 s
+All eleven runs                8.13 s    9.04 s
+Bench check with its build     19 s      21 s
+============================== ========= =========
+
+The zero case takes about 40,000 cycles of the third run, for 21 beams and 145 streamed rows.
+
+For the run on release 1.3's RTL, a scratch copy of the release 1.4 copy took release 1.3's rtl folder, and sign-off ran from a copy of the configuration that names it. Every run fails on the ID, and the third and the overlap runs also on the cells. The zero case gives these first lines:
+
+.. code-block:: text
+
+   ERROR cycle 74173, case zero: ID reads 56430240, expected 564303xx
+   ERROR cycle 124896, case zero: row 0001 (exp line 17), beam 1: expected 17b8, seen 0000 at cycle 88987
+   ERROR cycle 124896, case zero: row 0001 (exp line 17), beam 2: expected ffff, seen 0000 at cycle 88987
+   ERROR cycle 124896, case zero: row 0001 (exp line 17), beam 3: expected 1763, seen 0000 at cycle 88987
+   ERROR cycle 124896, case zero: row 0001 (exp line 17): 6 cells differ in all
+   ERROR cycle 124896, case zero: row 1 streamed (exp line 24): expected row 0082, seen row 0000 at cycle 100911
+
+The last line is beam 15 starting a band at row 0. The rows after it are all out of step, and the bench prints only its first 40 errors, so the register lines at the end are counted but not printed. To see them, we split the stimulus into two scratch cases with the patched model's expectations, one with beams 0 to 14 and the first FLUSH, and one with beams 16 to 20 alone. Both pass on the release 1.4 copy's bench build, and release 1.3's gives, besides the ID and the cells:
+
+.. code-block:: text
+
+   ERROR cycle 16931, case zero_low: register 018 (exp line 24) reads 00000002, expected 00000001
+   ERROR cycle 23799, case zero_high: row 0104 (exp line 137), beam 15: expected ffff, seen 0000 at cycle 20746
+   ERROR cycle 23895, case zero_high: register 01c (exp line 158) reads 00000002, expected 00000001
+
+Hand-made mutants
+~~~~~~~~~~~~~~~~~
+
+The three mutants are patches of the patched converter in tests/own/eco2/. Each was applied to its own copy of build/eco2/src, whose design description and configuration name the copy, and sign-off ran only the bench on it. The target eco2-hand-mutants repeats this and fails unless the bench fails on every mutant. It was seen to fail on a patch that changes only a comment.
+
+================================ ============================================ ==========================================================
+Mutant                           Change                                       Runs that fail
+================================ ============================================ ==========================================================
+zero_test_bits_31_16             Zero test on ``product_q[31:16]``            Third (beams 9, 11 and 12)
+zero_test_without_bit_15         Zero test on ``product_q[40:16]``            Third (beams 9 and 11)
+update_without_zero_test         ``result_update`` takes ``update_q`` alone   Third, and the two overlap runs (beam 29)
+================================ ============================================ ==========================================================
+
+.. code-block:: text
+
+   ERROR cycle 113573, case zero: row 0001 (exp line 17), beam 9: expected 0001, seen ffff at cycle 88987
+   ERROR cycle 113573, case zero: row 0001 (exp line 17), beam 11: expected 0001, seen 1655 at cycle 88987
+   ERROR cycle 113573, case zero: row 0001 (exp line 17), beam 12: expected fffe, seen ffff at cycle 88987
+
+These are the lines of the test on bits 31:16. The test on bits 40:16 gives the first two alone, and the third line is what tells the two apart. With ``result_update`` unchanged, the lines are those of release 1.3's RTL without the ID, and the overlap runs give ``row 0000 (exp line 12), beam 29: expected ffff, seen 0000``.
+
+The default draw of mutants is release 1.3's, with the same counts and the same survivors: 14, 15 and 30 over all modules and 110 in control logic, argued under Mutants, Release 1.2 and Release 1.3 above. Coverage misses the same 6 lines and 18 branches. No mutant of the draw lies in the zero test or the ID, so the changed logic is judged by the hand-made mutants alone. Its mutant 22 (the second stage of the ``pclk`` reset synchronizer inverted) now fails the fourth run, where release 1.3's draw (s150_mutants) hung in the tenth. Both count as caught.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off's gate-level runs of the new case on the ECO's netlists, and the equivalence and layout checks of release 1.4, are run by its own configuration and are not part of these runs.
+- Mutant draws with seeds 2 and 3 were not run on release 1.4.
+- A zero reading for the row whose retirement has started, during a FLUSH, or cut by ``rst_n``, and a zero from VELOCITY_SCALE 0 at a positive spacing, are not in the case.
+- The counter lines on release 1.3's RTL were seen only in the two scratch cases, which are not kept.
+- The case is made for 64 lanes only.
