@@ -202,23 +202,34 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(CHECK_JOBS)
 
 # CI
-# The function checks take this many jobs.
+# The source copies are made first. Then two streams run side by side: the layouts of release 1.0,
+# ECO 1.1, releases 1.2 and 1.3 and the ECO of release 1.4 on the layout just built, and the
+# function checks, coverage and mutants of every release with its proofs. The checks take six jobs
+# so that both streams stay within the machine's cores. Each step's wall time goes to
+# logs/ci_times.txt, and a step that fails stops its stream and fails the run.
 CHECK_JOBS ?= $(THREADS)
-# Release 1.0's steps, then ECO 1.1's on the layout that they built, then releases 1.2 and 1.3
-# from their own synthesis. Each step's wall time goes to logs/ci_times.txt.
-CI_STEPS := function mutants synth place reports pictures check-floorplan early cts route check-route equivalence \
-  eco1-function eco1-mutants eco1-layout eco1-timing eco1-check-route eco1-equivalence \
-  lp-function lp-mutants lp-layout lp-timing lp-check-route lp-equivalence lp-spares \
-  s150-function s150-mutants s150-layout s150-timing s150-check-route s150-equivalence s150-spares
+CI_SOURCES := eco1-source lp-source s150-source eco2-source
+CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-route equivalence \
+  eco1-layout eco1-timing eco1-check-route eco1-equivalence \
+  lp-layout lp-timing lp-check-route lp-equivalence lp-spares \
+  s150-layout s150-timing s150-check-route s150-equivalence s150-spares \
+  eco2-layout eco2-timing eco2-check-route eco2-equivalence eco2-report eco2-report-fails eco2-spares
+CI_CHECKS := function mutants eco1-function eco1-mutants lp-function lp-mutants s150-function s150-mutants \
+  s150-proofs s150-proofs-fails eco2-function eco2-mutants eco2-hand-mutants
+ci_stream = for step in $(2); do \
+    start=$$SECONDS; \
+    $(MAKE) --no-print-directory $$step $(3) > $(FLOW_DIR)/logs/ci_$$step.log 2>&1 \
+      || { echo "$$step failed"; tail -40 $(FLOW_DIR)/logs/ci_$$step.log; exit 1; }; \
+    echo "$$step $$((SECONDS - start)) s" >> $(FLOW_DIR)/logs/ci_times_$(1).txt; \
+  done
 ci:
 	mkdir -p $(FLOW_DIR)/logs
-	: > $(FLOW_DIR)/logs/ci_times.txt
-	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  $(MAKE) --no-print-directory $$step; \
-	  echo "$$step $$((SECONDS - start)) s" >> $(FLOW_DIR)/logs/ci_times.txt; \
-	done
-	@cat $(FLOW_DIR)/logs/ci_times.txt
+	rm -f $(FLOW_DIR)/logs/ci_times*.txt
+	for step in $(CI_SOURCES); do $(MAKE) --no-print-directory $$step; done
+	( $(call ci_stream,layout,$(CI_LAYOUT)) ) & layout=$$!; \
+	( $(call ci_stream,checks,$(CI_CHECKS),CHECK_JOBS=6) ) & checks=$$!; \
+	status=0; wait $$layout || status=1; wait $$checks || status=1; \
+	cat $(FLOW_DIR)/logs/ci_times_*.txt; exit $$status
 
 # SIGN-OFF
 # The whole run reads both modes from the configuration. The project's own sign-off scripts are
