@@ -75,7 +75,7 @@ $(ECO2_FLOW)/patched.def: $(call sum,$(ECO2_FLOW)/branches.json $(ECO2_SCRIPTS))
 	$(call eco2_python,final,--branches $(ECO2_FLOW)/branches.json --out $@.part)
 	mv $@.part $@
 
-eco2-layout: $(ECO2_FINAL).odb
+eco2-layout: s150-layout $(ECO2_FINAL).odb
 $(ECO2_FINAL).odb: $(call sum,$(ECO2_FLOW)/patched.def eco/eco2/eco2_final.tcl $(S150_SCRIPTS)/settings.tcl $(S150_SCRIPTS)/clock_nets.tcl)
 	$(call eco2_stage,eco2_final,PATCHED_DEF=$(ECO2_FLOW)/patched.def)
 	@cat $(ECO2_FLOW)/reports/route_summary.txt
@@ -111,7 +111,7 @@ eco2_nets = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SDC=$(4) LIB
   ENDPOINTS='$(ECO2_ENDPOINTS)' OUT=$(ECO2_FLOW)/reports/nets_$(8)_$(1)_$(3).txt \
   $(PNR_RUN) -log $(ECO2_FLOW)/logs/nets_$(8)_$(1)_$(3).log eco/eco2/eco2_nets.tcl > /dev/null \
   || { tail -20 $(ECO2_FLOW)/logs/nets_$(8)_$(1)_$(3).log; exit 1; }
-eco2-nets: $(ECO2_FLOW)/reports/final_timing.txt $(S150_FLOW)/reports/final_timing.txt
+eco2-nets: s150-timing $(ECO2_FLOW)/reports/final_timing.txt
 	$(call eco2_nets,func,$(SLOW_CORNER),slow,$(S150_SDC_FUNC),$(SLOW_LIBS),$(ECO2_FINAL),$(ECO2_FLOW),after)
 	$(call eco2_nets,func,$(FAST_CORNER),fast,$(S150_SDC_FUNC),$(FAST_LIBS),$(ECO2_FINAL),$(ECO2_FLOW),after)
 	$(call eco2_nets,func,$(SLOW_CORNER),slow,$(S150_SDC_FUNC),$(SLOW_LIBS),$(S150_FINAL),$(S150_FLOW),before)
@@ -179,7 +179,7 @@ ECO2_FAULTS := $(ECO2_DIR)/faults
 gds_xor = klayout -zz -rd old=$(1) -rd new=$(2) -rd report=$(3) -rd allowed="$(ECO2_XOR_MASKS)" -rd threads=4 \
   -r scripts/gds_xor.py
 
-eco2-xor: $(ECO2_XOR_REPORT)
+eco2-xor: s150-gds $(ECO2_XOR_REPORT)
 $(ECO2_XOR_REPORT): $(call sum,$(S150_FLOW)/final.gds $(ECO2_FINAL).gds scripts/gds_xor.py)
 	rm -f $@ $@.part
 	mkdir -p $(@D)
@@ -189,7 +189,7 @@ $(ECO2_XOR_REPORT): $(call sum,$(S150_FLOW)/final.gds $(ECO2_FINAL).gds scripts/
 # FAULTS
 # Release 1.3 with one Metal2 square added must pass with Metal2 as its only changed mask. With one
 # Metal4 square added, or one Activ shape taken out, it must fail on that layer and nothing else.
-eco2-xor-fails: $(call sum,$(S150_FLOW)/final.gds scripts/gds_xor.py tests/own/gds_xor/damage.py)
+eco2-xor-fails: s150-gds $(call sum,$(S150_FLOW)/final.gds scripts/gds_xor.py tests/own/gds_xor/damage.py)
 	rm -rf $(ECO2_FAULTS)
 	mkdir -p $(ECO2_FAULTS)
 	python3 tests/own/gds_xor/damage.py metal2_extra $(S150_FLOW)/final.gds $(ECO2_FAULTS)/metal2_extra.gds
@@ -221,7 +221,7 @@ $(ECO2_FLOW)/checks/equivalence.txt: $(ECO2_NETLIST) $(call sum,$(ECO2_FINAL).v 
 # The own scripts then judge release 1.4's layout, with release 1.3's trunk record, which the ECO
 # must leave as it was.
 .PHONY: signoff-eco2 eco2-own-checks handoff-eco2 eco2-lef-pins
-signoff-eco2: eco2-layout eco2-timing eco2-gds eco2-equivalence eco2-xor eco2-report
+signoff-eco2: s150-layout s150-gds s150-timing eco2-layout eco2-timing eco2-gds eco2-equivalence eco2-xor eco2-report
 	signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco2-own-checks
 	$(MAKE) --no-print-directory handoff-eco2
@@ -258,8 +258,10 @@ eco2-mutants: $(ECO2_SRC)/design.json
 # HAND-MADE MUTANTS
 # Each patch in tests/own/eco2/ breaks the zero test of the patched converter. It is applied to a
 # copy of the patched sources whose design description and configuration name the copy, and only
-# the bench runs on it. The target fails unless a bench run fails on every mutant. A mutant whose
-# copy still names the patched sources, or whose report can't be read, counts as not caught.
+# the bench runs on it. The sign-off command's own exit is not read, since it fails on a caught
+# mutant; the bench's runs in its report are. The target fails unless a bench run fails on every
+# mutant. A mutant whose copy still names the patched sources, or whose report can't be read,
+# counts as not caught.
 ECO2_HAND_PATCHES := $(sort $(wildcard tests/own/eco2/*.patch))
 ECO2_HAND_DIR := $(ECO2_DIR)/hand_mutants
 
@@ -276,13 +278,13 @@ eco2-hand-mutants: $(ECO2_SRC)/design.json $(ECO2_HAND_PATCHES)
 	  sed 's|^design = .*|design = "'$$copy'/src/design.json"|' signoff/$(TOP)_eco2.toml > $$copy/$(TOP)_eco2.toml; \
 	  if grep -q '$(ECO2_SRC)/' $$copy/src/design.json || ! grep -q "^design = \"$$copy/src/" $$copy/$(TOP)_eco2.toml; then \
 	    echo "$$name: the copy still names $(ECO2_SRC)"; exit 1; fi; \
-	  signoff run $$copy/$(TOP)_eco2.toml --only bench --out $$copy/signoff -j $(CHECK_JOBS) > $$copy/signoff.log 2>&1; \
+	  signoff run $$copy/$(TOP)_eco2.toml --only bench --out $$copy/signoff -j $(CHECK_JOBS) > $$copy/signoff.log 2>&1 || true; \
 	  python3 -c 'import json, sys; \
 	    bench = json.load(open(sys.argv[1] + "/signoff/report.json"))["checks"]["bench"]; \
 	    failed = [item["name"] for item in bench["items"] if item["name"].startswith("run/") and item["status"] == "fail"]; \
 	    print(sys.argv[2] + ":", f"caught in {len(failed)} runs, first {failed[0]}" if failed else "NOT CAUGHT"); \
 	    sys.exit(0 if failed else 1)' $$copy $$name || missed=$$((missed + 1)); \
-	  grep -h -m 2 '^ERROR' $$copy/signoff/bench/run.*.log | head -4; \
+	  grep -h -m 2 '^ERROR' $$copy/signoff/bench/run.*.log | head -4 || true; \
 	done; \
 	test $$missed -eq 0
 
