@@ -47,6 +47,22 @@ virden_ctm_eco1,setup_slack_ns,0.866849
 virden_ctm_eco1,synth_cells,98392
 virden_ctm_eco1,timed_endpoints,50545
 virden_ctm_eco1,wire_length_um,5.71018e+06
+virden_ctm_eco2,bench_beam_cycles,768
+virden_ctm_eco2,bench_event_latency_cycles,5
+virden_ctm_eco2,cell_area_um2,1.66658e+06
+virden_ctm_eco2,core_area_um2,3.97493e+06
+virden_ctm_eco2,die_area_um2,4.15458e+06
+virden_ctm_eco2,excepted_endpoints,5058
+virden_ctm_eco2,exceptions,14
+virden_ctm_eco2,hold_slack_ns,0.09917
+virden_ctm_eco2,max_delays_ns,6.666
+virden_ctm_eco2,multicycles,3
+virden_ctm_eco2,period_ns,6.666
+virden_ctm_eco2,power_mw,104.034
+virden_ctm_eco2,setup_slack_ns,0.056959
+virden_ctm_eco2,synth_cells,86913
+virden_ctm_eco2,timed_endpoints,50761
+virden_ctm_eco2,wire_length_um,5.10999e+06
 virden_ctm_lp,bench_beam_cycles,768
 virden_ctm_lp,bench_event_latency_cycles,5
 virden_ctm_lp,cell_area_um2,1.63762e+06
