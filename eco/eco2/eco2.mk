@@ -228,9 +228,18 @@ signoff-eco2: s150-layout s150-gds s150-timing eco2-layout eco2-timing eco2-gds 
 
 eco2-own-checks:
 	$(MAKE) --no-print-directory -k own-checks ECO2_STEP=own S150_STEP=own LP_STEP=own ECO1_STEP=own OWN_FINAL=$(ECO2_FINAL) \
-	  OWN_RTL="$(ECO2_RTL)" OWN_DIR=$(ECO2_DIR)/own SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_150.txt \
+	  OWN_RTL="$(ECO2_RTL)" OWN_DIR=$(ECO2_DIR)/own SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_eco2.txt \
 	  OWN_CHAINS=$(S150_FLOW)/scan_chains.txt SDC_FUNC=$(S150_SDC_FUNC) SDC_SHIFT=$(S150_SDC_SHIFT) OWN_SDC_DIR=$(S150_SDC_DIR)
+	$(MAKE) --no-print-directory eco2-trunks
 	$(MAKE) --no-print-directory eco2-spares
+
+# The trunk record of release 1.4 must equal release 1.3's but for the line that names its DEF.
+.PHONY: eco2-trunks
+eco2-trunks:
+	if cmp -s <(tail -n +2 runs/clock_trunks_150.txt) <(tail -n +2 runs/clock_trunks_eco2.txt); then \
+	  echo "PASS the trunk record of release 1.4 equals release 1.3's"; \
+	else diff <(tail -n +2 runs/clock_trunks_150.txt) <(tail -n +2 runs/clock_trunks_eco2.txt) | head -5; \
+	  echo "FAIL the trunk record of release 1.4 differs from release 1.3's"; exit 1; fi
 
 # HAND-OFF
 # The views written from release 1.4's layout and read back, the LEF's pins held to release 1.0's,
