@@ -238,3 +238,37 @@ These cases were found in the plan of release 1.3, the 150 MHz grade, before its
      - Figures corrected in the plan. No flip-flop is added, and the chains keep the rule of 32 chains, one clock domain each, at most 600 flip-flops.
      - Hold at fast on the SRAM capture flip-flops in release 1.3's sign-off, and the own scan shift script through every chain (run r13)
      - fixed
+
+Release 1.4
+-----------
+
+These cases were found in the plan of release 1.4, the metal-only ECO on release 1.3, before its patches or its ECO stage were written. Each fix is in the plan, in eco/eco2/ and in the ECO stage's report (build/eco2/flow/reports/eco2.txt, which ``make eco2-report`` writes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - M1
+     - high
+     - VELOCITY_SCALE 0x0008 with both peaks at 16 samples and delta 0 gives P = 4096 and a product of 32,768, which release 1.1's rounding reads as 1. A zero test on ``product_q[31:16]`` finds 0 there and drops the beam, and with it every product from 32,768 to 65,535. Equivalence with the patched RTL cannot show it.
+     - The zero test is on ``product_q[40:15]``, bit 15 included, in the RTL and in the ECO, which taps all 26 bits.
+     - The zero case's boundary beams (32,767 makes no update, 32,768 reads 1, both at scale 1 and at 7 and 8) on the patched RTL and on the ECO's routed netlist in sign-off's gate-level runs, and the hand-made mutants on bits 31:16 and on bits 40:16, each caught (``make eco2-hand-mutants``, run r16)
+     - fixed
+   * - M2
+     - high
+     - A spare ``sg13g2_nor2_1`` that drives a gate two grid steps (320 um) away carries about 57 fF, a rise of 0.78 ns at slow in the Liberty and about 0.9 ns at sign-off, against 0.8 ns.
+     - Each new net is bounded by its driver. NOR and AND-OR-invert outputs stay in their own cluster (10.3 fF at most), NAND and multiplexer outputs reach at most the next cluster, and the long crossings are driven by a spare buffer or multiplexer. The taps are given to the clusters so that the longest branch from a product bit is as short as it can be.
+     - The ECO report's load and transition of every new and branched net on the flow's extraction at slow (worst new net 0.405 ns, worst branched net 0.494 ns, run r16), and sign-off's electrical check at slow on release 1.4
+     - fixed
+   * - M3
+     - high
+     - A changed net that release 1.3 routed partly on Metal4 through Via3, such as a ``product_q`` bit or the ID decode, loses those shapes when it is routed again on Metal1 to Metal3, and gains new Metal4 when it may use that layer, so the layer rule fails either way.
+     - Every existing wire of a changed net stays, each branch starts from a pin of its net, and only stubs on Metal1 to Metal3 are cut. The ECO's plan lists the changed nets with shapes from Via3 up (eight ``product_q`` bits and the ID decode) and cuts no stub on them. For the same reason ``result_update`` takes the new test on the a22oi's SATURATE input, not on its ``update_q`` input, whose wire to that pin runs on Metal4 and Metal5.
+     - Sign-off's [frozen] check of base layers and of every layer from Via3 up against release 1.3's final DEF, and the per-layer GDS comparison (``make eco2-xor``: Metal1, Metal2, Via1, Via2 and Metal3 changed, run r16)
+     - fixed

@@ -40,3 +40,5 @@ Records:
 - r13_implementation_150.rst: release 1.3's RTL, synthesis, clock tree and ECO changes, each for a class of r12, the fourteen layouts and the recorded sign-off (SIGNOFF PASS, 104.03 mW).
 - r14_release_1v3.rst: the release run of all four releases from one fresh clone (SIGNOFF PASS each), and release 1.3's timing by mode and corner, SRAM slack by type, clocks, cells, power and pictures.
 - r15_ci_disk_and_survivors.rst: CI stopped by a full disk, the flow's final timing with the parasitics first in every release, the answers to release 1.3's five mutant survivors (one new payload check, three proofs, one simulation argument), and release 1.3's sign-off with the new bench (SIGNOFF PASS).
+- r16_eco2_metal_only.rst: release 1.4, the metal-only ECO on release 1.3: the change's logic in release 1.3's netlist, seven tries of the ECO stage, the spares, nets, changed paths and masks, and the recorded sign-off (SIGNOFF PASS).
+- r17_release_1v4.rst: the release run of all five releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.4's steps in two streams.
