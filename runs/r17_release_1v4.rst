@@ -40,7 +40,7 @@ The steps now run as two streams. The layouts took 880 s and the function checks
    s150-proofs 47 s       s150-proofs-fails 4 s  eco2-function 20 s     eco2-mutants 237 s
    s150-layout 82 s       eco2-layout 78 s       eco2-equivalence 70 s  eco2-report-fails 36 s
 
-CI_FINAL
+A second dry run, of 9a284f8 on a clean clone with an empty HOME, passed in 1,386 s (23 min 6 s), with 70 GB free at the start and 15 GB in build/ at the end. It built the five final DEFs above byte for byte, and release 1.4's routed netlist was EQUIVALENT to the patched RTL. The layout stream ended after 935 s with the spare check, and the function stream after 1,372 s with the hand-made mutants (64 s, all three caught).
 
 Not checked
 -----------
