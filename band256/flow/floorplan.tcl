@@ -1,0 +1,31 @@
+foreach lef $env(LEFS) { read_lef $lef }
+foreach lib $env(SLOW_LIBS) { read_liberty $lib }
+read_verilog $env(NETLIST)
+link_design $env(TOP)
+read_sdc $env(SDC)
+source [file dirname [info script]]/settings.tcl
+
+# OUTLINE
+# Trial outline from the plan's estimate of 1.60 mm2 of cells and 1.324 mm2 of macros at 62 %. The
+# core holds 6457 sites by 404 rows from the first site and row past 20 um, and the die keeps 20 um
+# around it at 2:1.
+initialize_floorplan -die_area {0 0 3139.60 1569.80} -core_area {20.16 22.68 3119.52 1549.80} -site CoreSite
+
+# MACROS
+source [file dirname [info script]]/macros.tcl
+
+# ROWS AND TRACKS
+# Rows stop 20 um from every macro, so the halos hold no standard cell. The kit has no tap cells.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Tracks on the cell grid (0.48 um sites, 0.42 um in each 3.78 um row) on the signal layers.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal $signal_layers
+
+write_db $env(FLOW_DIR)/1_floorplan.odb
+write_def $env(FLOW_DIR)/1_floorplan.def
