@@ -27,7 +27,7 @@ BAND_CONFIG := signoff/$(TOP)_band256.toml
 
 .PHONY: band256-source band256-rtl-diff band256-scripts band256-synth band256-place band256-cts band256-route \
   band256-layout band256-timing band256-gds band256-equivalence band256-check-route band256-function band256-mutants \
-  band256-pictures band256-spares band256-check-floorplan band256-early
+  band256-pictures band256-place-pictures band256-spares band256-check-floorplan band256-early
 
 # SOURCE COPY
 # Release 1.4's copy, then the band's RTL, model and bench patches. The cases are generated again by
@@ -97,6 +97,10 @@ band256-timing: band256-layout
 
 band256-gds: band256-layout
 	$(call band_make,gds)
+
+# The placed design's density and congestion, and the routed layout
+band256-place-pictures: band256-place
+	$(call band_make,pictures)
 
 band256-pictures: band256-layout
 	$(call band_make,pictures)

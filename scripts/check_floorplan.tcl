@@ -110,12 +110,15 @@ verdict [expr {[tcl::mathfunc::min {*}$margins] >= 20.0 && [tcl::mathfunc::max {
 # MACROS
 # Count and x range of each memory kind. The echo strips run from the core's west edge to x 790,
 # and the grid strips (two banks and one halo) and the FIFO end at the core's east edge.
+# A derivative names its grid memory in PLAN_GRID_MEMORY.
+set grid_memory RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists env(PLAN_GRID_MEMORY)]} { set grid_memory $env(PLAN_GRID_MEMORY) }
 set core_west [um [$core xMin]]
 set core_east [um [$core xMax]]
 set grid_west [expr {$core_east - 2 * 784.48 - 20.0}]
 set plan [list \
   RM_IHPSG13_1P_256x16_c2_bm_bist [list 6 [expr {$core_west - 0.5}] 790.5] \
-  RM_IHPSG13_1P_512x64_c2_bm_bist [list 4 [expr {$grid_west - 0.5}] [expr {$core_east + 0.5}]] \
+  $grid_memory [list 4 [expr {$grid_west - 0.5}] [expr {$core_east + 0.5}]] \
   RM_IHPSG13_1P_256x32_c2_bm_bist [list 2 [expr {$core_east - 416.64 - 0.5}] [expr {$core_east + 0.5}]]]
 set macros {}
 foreach inst [$block getInsts] {
@@ -319,6 +322,37 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts [format "utilization of %s: %.1f %% (cells %.0f um2 and macros %.0f um2 over a core of %.0f um2)" \
   $stage [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# A derivative whose outline was fixed at its freeze holds PLAN_UTILIZATION on the floorplan: the
+# scan-mapped netlist as the power grid stage leaves it, with the spares of PLAN_SPARES that
+# placement adds, against the figure within half a point.
+if {[info exists env(PLAN_UTILIZATION)] && $stage eq "4_pdn"} {
+  set spare_area 0.0
+  set spares 0
+  if {![info exists env(PLAN_SPARES)] || ![file readable $env(PLAN_SPARES)]} {
+    verdict 0 "the spare list is readable for the utilization"
+  } else {
+    set channel [open $env(PLAN_SPARES)]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(spare|tie) (\S+) (\S+)} $line -> kind name master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+          verdict 0 "spare $name has a known master ($master_name)"
+          continue
+        }
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr spares
+      } elseif {[string trim $line] ne "" && ![regexp {^(#|count |total )} $line]} {
+        verdict 0 "the spare list reads cleanly (unparsed: $line)"
+      }
+    }
+    close $channel
+    set figure [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+    verdict [expr {$spares > 0 && abs($figure - $env(PLAN_UTILIZATION)) <= 0.5}] [format \
+      "utilization with %d spare and tie cells (%.0f um2) is %.2f %%, within 0.5 of %s %%" \
+      $spares $spare_area $figure $env(PLAN_UTILIZATION)]
+  }
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -6,10 +6,10 @@ read_sdc $env(SDC)
 source [file dirname [info script]]/settings.tcl
 
 # OUTLINE
-# Trial outline from the plan's estimate of 1.60 mm2 of cells and 1.324 mm2 of macros at 62 %. The
-# core holds 6457 sites by 404 rows from the first site and row past 20 um, and the die keeps 20 um
-# around it at 2:1.
-initialize_floorplan -die_area {0 0 3139.60 1569.80} -core_area {20.16 22.68 3119.52 1549.80} -site CoreSite
+# Fixed at the derivative's RTL freeze for 62 % utilization with the scan-mapped netlist and the
+# spares. The core holds 6315 sites by 395 rows from the first site and row past 20 um, and the die
+# keeps 20 um around it at 2:1.
+initialize_floorplan -die_area {0 0 3071.56 1535.78} -core_area {20.16 22.68 3051.36 1515.78} -site CoreSite
 
 # MACROS
 source [file dirname [info script]]/macros.tcl
