@@ -113,6 +113,31 @@ band256-check-route: band256-timing
 band256-equivalence: band256-layout
 	$(call band_make,equivalence)
 
+# PATH CLASSES
+# The worst setup and hold path of each class of band256/path_classes.txt: on the placed design with
+# its clock tree, on estimates, which judges the floorplan, and on the final layout with the flow's
+# extraction. The reset trees' recovery is a class of its own.
+band_classes = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) LIBS="$(4)" DESIGN_DB=$(5) \
+  SDC=$(BAND_SDC_DIR)/$(TOP)_$(1).sdc RC_SETTINGS=$(RC_SETTINGS) CLASSES=band256/path_classes$(if $(filter shift,$(1)),_shift).txt \
+  OUT=$(6) $(7) $(PNR_RUN) scripts/path_classes.tcl > $(6).log || { tail -5 $(6).log; exit 1; }
+BAND_SLOW_LIBS = $(CELL_LIB_SLOW) $(foreach memory,$(BAND_MEMORIES),$(call kit_view,lib/$(memory)_$(SLOW_CORNER).lib))
+BAND_FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+  $(foreach memory,$(BAND_MEMORIES),$(call kit_view,lib/$(memory)_fast_1p32V_m55C.lib))
+.PHONY: band256-placed-paths band256-paths
+band256-placed-paths: band256-cts
+	mkdir -p $(BAND_FLOW)/paths_placed
+	$(call band_classes,func,$(SLOW_CORNER),slow,$(BAND_SLOW_LIBS),$(BAND_FLOW)/6_cts.odb,$(BAND_FLOW)/paths_placed/func_slow.txt)
+	$(call band_classes,func,$(FAST_CORNER),fast,$(BAND_FAST_LIBS),$(BAND_FLOW)/6_cts.odb,$(BAND_FLOW)/paths_placed/func_fast.txt)
+	@cat $(BAND_FLOW)/paths_placed/func_slow.txt
+
+band256-paths: band256-timing
+	mkdir -p $(BAND_FLOW)/paths
+	$(call band_classes,func,$(SLOW_CORNER),slow,$(BAND_SLOW_LIBS),$(BAND_FINAL).odb,$(BAND_FLOW)/paths/func_slow.txt,SPEF=$(BAND_FLOW)/reports/func_$(SLOW_CORNER).spef)
+	$(call band_classes,func,$(FAST_CORNER),fast,$(BAND_FAST_LIBS),$(BAND_FINAL).odb,$(BAND_FLOW)/paths/func_fast.txt,SPEF=$(BAND_FLOW)/reports/func_$(FAST_CORNER).spef)
+	$(call band_classes,shift,$(SLOW_CORNER),slow,$(BAND_SLOW_LIBS),$(BAND_FINAL).odb,$(BAND_FLOW)/paths/shift_slow.txt,SPEF=$(BAND_FLOW)/reports/shift_$(SLOW_CORNER).spef)
+	$(call band_classes,shift,$(FAST_CORNER),fast,$(BAND_FAST_LIBS),$(BAND_FINAL).odb,$(BAND_FLOW)/paths/shift_fast.txt,SPEF=$(BAND_FLOW)/reports/shift_$(FAST_CORNER).spef)
+	@cat $(BAND_FLOW)/paths/func_slow.txt
+
 # FLOORPLAN CHECK
 # The check of release 1.0 with the band's plan: the 1024x64 grid strips, and utilization held to
 # 62 % on the scan-mapped netlist with the spares once the outline is fixed.
@@ -136,5 +161,51 @@ band256-mutants: band256-source
 
 band256-spares: band256-layout
 	python3 scripts/check_spares.py $(BAND_FINAL).def $(BAND_FLOW)/reports/spares.txt --lef $(CELL_LEF) --minimum $(LP_SPARES_MINIMUM)
+
+# SIGN-OFF
+# The whole run on release 1.5's layout, then the own scripts in folders of their own, the floorplan
+# check, the spare check and the hand-off.
+.PHONY: signoff-band256 band256-own-checks handoff-band256 band256-lef-pins band256-lef-pins-fails band256-power
+signoff-band256: band256-gds band256-timing band256-equivalence
+	signoff run $(BAND_CONFIG) --out $(BAND_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory band256-own-checks
+	$(MAKE) --no-print-directory handoff-band256
+
+band256-own-checks:
+	$(MAKE) --no-print-directory -k own-checks BAND_STEP=own ECO2_STEP=own S150_STEP=own LP_STEP=own ECO1_STEP=own \
+	  MEMORIES="$(BAND_MEMORIES)" OWN_FINAL=$(BAND_FINAL) OWN_RTL="$(BAND_RTL)" OWN_DIR=$(BAND_DIR)/own \
+	  SIGNOFF_OUT=$(BAND_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_band256.txt OWN_CHAINS=$(BAND_FLOW)/scan_chains.txt \
+	  SDC_FUNC=$(BAND_SDC_FUNC) SDC_SHIFT=$(BAND_SDC_SHIFT) OWN_SDC_DIR=$(BAND_SDC_DIR)
+	$(MAKE) --no-print-directory band256-check-floorplan
+	$(MAKE) --no-print-directory band256-spares
+
+# POWER
+# Sign-off's workload power split by unit, category and clock gate, and the idle run beside it
+band256-power: $(BAND_FINAL).v
+	mkdir -p $(BAND_DIR)/power
+	$(call power_split,$(BAND_SIGNOFF_OUT),$(BAND_FINAL).v,$(BAND_DIR)/power/breakdown.txt)
+	$(call power_idle,$(BAND_SRC)/model,$(BAND_CONFIG),$(BAND_DIR)/power/idle,$(BAND_FINAL).v)
+
+# HAND-OFF
+# The views of the new part, written from release 1.5's layout and read back. Its outline and pin
+# places are its own, and its pins keep release 1.0's names, edges, layers and order.
+handoff-band256: band256-layout band256-gds
+	$(MAKE) --no-print-directory handoff BAND_STEP=handoff ECO2_STEP=handoff S150_STEP=handoff LP_STEP=handoff ECO1_STEP=handoff \
+	  MEMORIES="$(BAND_MEMORIES)" HANDOFF_FROM=$(BAND_FINAL) HANDOFF_DIR=$(BAND_DIR)/handoff SDC_FUNC=$(BAND_SDC_FUNC) \
+	  SDC_SHIFT=$(BAND_SDC_SHIFT) FLOW_DIR=$(BAND_FLOW)
+	$(MAKE) --no-print-directory band256-lef-pins
+
+band256-lef-pins:
+	$(MAKE) --no-print-directory handoff BAND_STEP=handoff ECO2_STEP=handoff S150_STEP=handoff LP_STEP=handoff
+	python3 scripts/compare_lef_pins.py build/handoff/$(TOP).lef $(BAND_DIR)/handoff/$(TOP).lef --order
+
+# Two pins of one edge swapped in release 1.0's LEF must fail the comparison of order.
+band256-lef-pins-fails:
+	mkdir -p $(BAND_DIR)/faults
+	sed 's/PIN gs_data\[0\]$$/PIN SWAPPED/; s/END gs_data\[0\]$$/END SWAPPED/; s/PIN gs_data\[1\]$$/PIN gs_data[0]/; s/END gs_data\[1\]$$/END gs_data[0]/; s/PIN SWAPPED/PIN gs_data[1]/; s/END SWAPPED/END gs_data[1]/' \
+	  build/handoff/$(TOP).lef > $(BAND_DIR)/faults/swapped_pins.lef
+	! cmp -s build/handoff/$(TOP).lef $(BAND_DIR)/faults/swapped_pins.lef
+	if python3 scripts/compare_lef_pins.py build/handoff/$(TOP).lef $(BAND_DIR)/faults/swapped_pins.lef --order; then \
+	  echo "pin check passed on two swapped pins"; exit 1; fi
 
 endif

@@ -59,9 +59,44 @@ def read_pins(path):
     return pins
 
 
+def read_size(path):
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if len(words) == 4 and words[0] == "SIZE" and words[2] == "BY":
+            return float(words[1]), float(words[3])
+    fail(f"{path}: no SIZE line")
+
+
+# Edge of a pin's first shape, and its place along that edge, west and east by y, north and south by x
+def edge_of(pin, size):
+    layer, (x0, y0, x1, y1) = pin["shapes"][0]
+    width, height = size
+    if x0 <= 0.0:
+        return "west", y0, layer
+    if x1 >= width:
+        return "east", y0, layer
+    if y0 <= 0.0:
+        return "south", x0, layer
+    if y1 >= height:
+        return "north", x0, layer
+    return "inside", 0.0, layer
+
+
+def order_on_edges(pins, size):
+    edges = {}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        edge, along, layer = edge_of(pin, size)
+        edges.setdefault(edge, []).append((along, name, layer))
+    return {edge: [(name, layer) for along, name, layer in sorted(places)] for edge, places in edges.items()}
+
+
 parser = argparse.ArgumentParser(description="Compare the pins of two LEF abstracts.")
 parser.add_argument("reference")
 parser.add_argument("candidate")
+parser.add_argument("--order", action="store_true",
+                    help="compare each signal pin's edge, layer and order along its edge, not its place")
 arguments = parser.parse_args()
 
 reference = read_pins(arguments.reference)
@@ -71,11 +106,24 @@ for name in sorted(set(reference) - set(candidate)):
     problems.append(f"pin {name} missing")
 for name in sorted(set(candidate) - set(reference)):
     problems.append(f"pin {name} added")
+keys = ("direction", "use") if arguments.order else ("direction", "use", "shapes")
 for name in sorted(set(reference) & set(candidate)):
-    for key in ("direction", "use", "shapes"):
+    for key in keys:
         if reference[name][key] != candidate[name][key]:
             problems.append(f"pin {name}: {key} differs")
+if arguments.order:
+    old = order_on_edges(reference, read_size(arguments.reference))
+    new = order_on_edges(candidate, read_size(arguments.candidate))
+    if "inside" in new:
+        problems.append(f"{len(new['inside'])} pins off the edges")
+    for edge in sorted(set(old) | set(new)):
+        if old.get(edge) != new.get(edge):
+            problems.append(f"the {edge} edge's pins, layers or order differ")
 if problems:
     fail(f"{len(problems)} pin differences against {arguments.reference}: " + ", ".join(problems[:10]))
-shapes = sum(len(pin["shapes"]) for pin in reference.values())
-print(f"PASS {len(reference)} pins with {shapes} shapes equal to {arguments.reference} in name, direction, use, layer and place")
+if arguments.order:
+    counts = ", ".join(f"{len(names)} {edge}" for edge, names in sorted(old.items()))
+    print(f"PASS {len(reference)} pins equal to {arguments.reference} in name, direction, use, edge, layer and order ({counts})")
+else:
+    shapes = sum(len(pin["shapes"]) for pin in reference.values())
+    print(f"PASS {len(reference)} pins with {shapes} shapes equal to {arguments.reference} in name, direction, use, layer and place")
