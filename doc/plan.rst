@@ -364,3 +364,72 @@ The ECO stage of release 1.3 (s150/flow/eco.tcl) adds to release 1.0's on sign-o
 - A leaf of the port registers that routing left more than 0.08 ns ahead of the mean arrival takes an sg13g2_buf_4 delay, and the leaf net above it takes the trunk rule.
 - Any trunk that the ECO routed below Metal4 is routed again from Metal4 up.
 - A second round repairs limits, setup and hold again on a new extraction where the first round's buffers, timed without their wires, left a figure short. Both rounds repair limits with the flow's margins.
+
+Release 1.5
+-----------
+
+Release 1.5 is a derivative for crawlers that back up over a longer stretch when they re-scan a flagged area. Its band holds 256 rows in four 1024x64 grid memories. The function is otherwise release 1.4's, at the block's 130 MHz grade, in an outline of its own. It is a new part with release 1.0's pin names, edges, layers and order, and it does not replace releases 1.0 to 1.4.
+
+Sources
+~~~~~~~
+
+Release 1.5 is a fifth tree, built by band256/band256.mk:
+
+- Its RTL, model and testbench are release 1.4's copy (build/eco2/src) with the patches of band256/ applied, in build/band256/src. ``make band256-rtl-diff`` writes the RTL diff against release 1.4 into build/band256/rtl.diff.
+- The RTL patch changes every width that follows from the band depth together: the bank address (10 bits), the clear counter (1,024 words), the distance test and the retirement condition (256 rows), and the high-drop wait, which follows from the distance test. The grid memory wrapper takes the 1024x64 macro, and ID reads version 4.
+- Its constraints are band256/constraints/, release 1.0's files with the grid read's two cycles given to the 1024x64 macros.
+- Its layout runs the stage scripts of flow/ with the files of lp/flow/ and then band256/flow/ in their place, and synthesis uses release 1.2's script. band256/flow/ holds the outline, the macro places and the pins.
+
+Grid memories
+~~~~~~~~~~~~~
+
+Row r and beam b go to bank r mod 4, at word {r[7:2], b[5:2]} and cell b[1:0] of the word, written through the bit mask. A bank holds 64 rows of 16 words. After ``rst_n`` the grid writes 0xFFFF to all 1,024 words of every bank in parallel, which takes 1,024 cycles, longer than a beam's 768. The first result can reach the grid no earlier than 1,024 + L cycles after the first ``bf_first`` (doc/interface.rst, Grid and row stream), so the clear is done first, by L cycles.
+
+======== =================== ===== ============= =============
+Macro    Size (um)           Count Each (um²)    Total (um²)
+======== =================== ===== ============= =============
+256x16   236.80 x 118.78     6     28,127        168,763
+1024x64  784.48 x 336.46     4     263,946       1,055,785
+256x32   416.64 x 118.78     2     49,488        98,977
+Total                        12                  1,323,524
+======== =================== ===== ============= =============
+
+The 1024x64 read from the kit's slow view takes 7.27 ns at the smallest table entry and 7.39 ns at 0.4 ns of clock slew and 5 fF, 8.30 ns derated. It keeps release 1.0's two-cycle capture: 2 x 7.692 - 0.23 - 8.30 - 0.27 = 6.58 ns remain for wire and skew, and 6.36 ns at the table's largest entry. The multicycle path of 2 (hold 1) names the 1024x64 macros, and the assertion in ``grid_ram`` still holds the idle cycle after a read. The fastest read at the fast corner takes 2.67 ns, so hold on that path is not at risk. The macro's input setup and hold come from its own views and equal the 512x64's.
+
+Outline
+~~~~~~~
+
+The outline is fixed at the derivative's RTL freeze for 62% on the floorplan, counting the scan-mapped netlist, the spare and tie cells that placement adds and the macros over the core. The plan's estimate of 1.60 mm² of cells and 1.324 mm² of macros gave the trial outline of 3139.60 x 1569.80 um, whose core of 4.733 mm² the first synthesis filled to 59.4% (run r18). At freeze the scan-mapped netlist measured 1,478,823 um², the spares and ties about 7,900 um² and the macros 1,323,524 um², so A = 2,810,300 / 0.62 = 4.533 mm². With H = (120 + sqrt(8A + 1600)) / 4 = 1535.5 um and the core rounded to whole sites and rows, the outline is
+
+- die (0, 0) to (3071.56, 1535.78) um, 4.717 mm², 2:1, long axis west to east
+- core (20.16, 22.68) to (3051.36, 1515.78) um, 6315 sites by 395 rows, 4.526 mm²
+
+which the floorplan check measures at 62.09% with 864 spare and tie cells. The locked ceiling of 5.13 mm² would hold up to 1.73 mm² of cells at 62%.
+
+Floorplan
+~~~~~~~~~
+
+=========================== =================================== =========== =====================
+Macros                      Lower-left corners (um)             Orientation Pins face
+=========================== =================================== =========== =====================
+Echo set A, 3 x 256x16      x 39.84, 296.64, 553.44 at y 1397.0 R0          south
+Echo set B, 3 x 256x16      x 39.84, 296.64, 553.44 at y 22.68  MX          north
+Grid banks 0 and 1          x 1462.08, 2266.56 at y 1179.32     R0          south
+Grid banks 2 and 3          x 1462.08, 2266.56 at y 22.68       MX          north
+FIFO upper, 256x32          x 2634.72 at y 819.23               R0          south (channel)
+FIFO lower, 256x32          x 2634.72 at y 600.45               MX          north (channel)
+=========================== =================================== =========== =====================
+
+- A grid strip pair with its 20 um gap is 1,589 um long, more than the core's east half, so the strips run from x 1462 to the core's east edge. Each is 336 um deep, which leaves a middle band of 820 um between them before halos (1,019 um in release 1.0 on the same basis).
+- The FIFO stands at the east edge either side of the 100 um channel at mid-height, and the east pins sit on the middle band's edge as in release 1.0.
+- The echo strips stay in the west corners, with the input register at the west edge's middle.
+- The lane array, about three quarters of the cells, fills the west half at full height between the echo strips and runs into the east middle band as far as the placer's density needs. The fit, conversion and grid control sit between the banks' pin edges.
+- The north and south pins stand in the gap between the echo and grid strips, from x 820 to 1432, 610 um against 423 um in release 1.0.
+- The power grid is release 1.0's. The Metal5 stripes of the SRAM grid cover the taller macros and reach their Metal4 supply pins.
+
+The floorplan was judged at placement with the clock tree (run r18): the channels between the strips and the FIFO channel stay below 60% of estimated routing demand, and the long-axis classes keep over 1 ns at slow on estimates (gate event hops +4.8 and +5.4 ns, sample stream +5.6 ns, template broadcast +4.8 ns, ``gs_ready`` +1.1 ns).
+
+Clocking
+~~~~~~~~
+
+The clock plan is release 1.2's: every register clock pin on an ``sg13g2_buf_4`` leaf, every clock gate driving buffers, trunks on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing with their record in runs/clock_trunks_band256.txt, 0.4 ns of transition at every pin of the tree at slow, and 150 ps at the register clock pins at typical. The reset trees' recovery is reported as a path class of its own. The 32 chains keep one clock domain each and at most 600 flip-flops.

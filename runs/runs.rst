@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan).
+One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 on are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan.
 
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 Run   Commit     Lanes Stage     WNS (ns)  TNS (ns)  Hold (ns)      Overflow DRC   Cell area   Util.
@@ -21,6 +21,9 @@ r12   240755e    64    routed    +0.019    0         +0.109         0        0  
 r13   0e56e56    64    sign-off  +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
 r14   0e56e56    64    release   +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
 r15   b1bc2ee    64    sign-off  +0.057    0         +0.098         0        0     1.67 mm2    63.8 %
+r16   acc9801    64    ECO 1.4   +0.057    0         +0.099         0        0     1.67 mm2    63.8 %
+r17   acc9801    64    release   +0.057    0         +0.099         0        0     1.67 mm2    63.8 %
+r18   2b17ce5    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -42,3 +45,4 @@ Records:
 - r15_ci_disk_and_survivors.rst: CI stopped by a full disk, the flow's final timing with the parasitics first in every release, the answers to release 1.3's five mutant survivors (one new payload check, three proofs, one simulation argument), and release 1.3's sign-off with the new bench (SIGNOFF PASS).
 - r16_eco2_metal_only.rst: release 1.4, the metal-only ECO on release 1.3: the change's logic in release 1.3's netlist, seven tries of the ECO stage, the spares, nets, changed paths and masks, and the recorded sign-off (SIGNOFF PASS).
 - r17_release_1v4.rst: the release run of all five releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.4's steps in two streams.
+- r18_band256_trial_and_outline.rst: release 1.5's trial synthesis, trial outline and its power against release 1.2 by unit and category, the outline fixed at the RTL freeze, the floorplan judged at placement (density, congestion, worst path of each class) and the first layout's sign-off groups.
