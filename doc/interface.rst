@@ -48,14 +48,14 @@ Addresses are byte offsets. Bits 1:0 of an address are ignored. An address that 
 ====== ==================== ====== ============ ==========================================
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ==========================================
-0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4: 3), 7:0 lane count
+0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4: 3, 1.5: 4), 7:0 lane count
 0x004  CTRL                 RW     0            0 ENABLE, 1 FLUSH (write 1, reads FLUSH_BUSY)
 0x008  STATUS               RO/W1C 0            see below
 0x00C  COUNT_CLEAR          WO     0            write 1 clears: 0 BEAM_COUNT, 1 BEAM_DROPS, 2 LOW_DROPS, 3 HIGH_DROPS
 0x010  BEAM_COUNT           RO     0            31:0 beams started, wraps
 0x014  BEAM_DROPS           RO     0            15:0 beams without a result, saturates
 0x018  LOW_DROPS            RO     0            15:0 results below the tail, saturates
-0x01C  HIGH_DROPS           RO     0            15:0 results above tail + 127 while stalled, saturates
+0x01C  HIGH_DROPS           RO     0            15:0 results above the band while stalled, saturates
 0x020  ENC_POSITION         RO     0            31:0 position in quadrature counts, signed
 0x024  ENC_ROW              RO     0            15:0 encoder row
 0x028  ENC_INDEX_POSITION   RO     0            31:0 position at the last index edge
@@ -82,7 +82,7 @@ Bit Name           Access Meaning
 1   FLUSH_BUSY     RO     A FLUSH is waiting or retiring rows
 8   BEAM_DROP      W1C    A beam got no result (no free buffer set, or a window cut short)
 9   LOW_DROP       W1C    A result for a row below the tail was dropped
-10  HIGH_DROP      W1C    A result above tail + 127 was dropped while retirement stalled
+10  HIGH_DROP      W1C    A result above the band was dropped while retirement stalled
 11  ENC_ERROR      W1C    Both encoder channels changed in one cycle
 === ============== ====== ==================================================
 
@@ -129,6 +129,7 @@ Spacing and thickness
   1.0     0x5643_01LL clamp(floor(P x VELOCITY_SCALE / 65536), 0, 0xFFFE), truncated
   1.1     0x5643_02LL clamp(floor((P x VELOCITY_SCALE + 32768) / 65536), 0, 0xFFFE), rounded to nearest
   1.4     0x5643_03LL As 1.1, and a result of 0 makes no grid update
+  1.5     0x5643_04LL As 1.4
   ======= =========== =================================================================================
 
   Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down. Releases 1.2 and 1.3 keep the rule and ID of release 1.1.
@@ -140,13 +141,13 @@ A beam takes 2 x P x (64 + LANES) cycles in the correlator, where P = ceil(192 /
 Grid and row stream
 -------------------
 
-The grid holds 128 rows by 64 beams of 16-bit thickness. A cell that holds no reading is 0xFFFF. The grid holds a band of consecutive rows, from the tail (the oldest row that has not started retirement) to the head (the highest row written). Rows compare as 16-bit values modulo 2^16: row r lies d = (r - tail) mod 2^16 rows above the tail, and d of 0x8000 or more means below the tail.
+The grid holds N rows by 64 beams of 16-bit thickness, where N is 128 in releases 1.0 to 1.4 and 256 in release 1.5. A cell that holds no reading is 0xFFFF. The grid holds a band of consecutive rows, from the tail (the oldest row that has not started retirement) to the head (the highest row written). Rows compare as 16-bit values modulo 2^16: row r lies d = (r - tail) mod 2^16 rows above the tail, and d of 0x8000 or more means below the tail. Since 2^16 is a multiple of N, rows that wrap through 0xFFFF keep their own storage.
 
 - The band is empty after ``rst_n`` and after a FLUSH completes. A result that arrives while the band is empty starts a new band, with tail and head at its row, and is written. Rows before it are never sent.
-- A result for a row from tail to tail + 127 is written: the cell keeps the smaller of its value and the thickness. A row above the head becomes the head.
+- A result for a row from tail to tail + N - 1 is written: the cell keeps the smaller of its value and the thickness. A row above the head becomes the head.
 - A result for a row below the tail is dropped, adds one to LOW_DROPS and sets LOW_DROP. The row that is being retired counts as below the tail from the moment its retirement starts. An update already in progress on that row completes before the retirement reads the row.
-- A result for a row above tail + 127 makes that row the head and waits until every row up to 128 rows below it has been retired and cleared, and is then written. If the FIFO holds 16 rows when such a result arrives, retirement is stalled, and the result is dropped instead, adds one to HIGH_DROPS and sets HIGH_DROP, and the head does not move.
-- While head - tail is 128 or more, the tail row is retired: its 64 cells are read out to the FIFO, and the tail moves up by one. The row's cells are then cleared to 0xFFFF, and only then can a newer row use the same storage. A full FIFO stalls retirement and never loses a row.
+- A result for a row above tail + N - 1 makes that row the head and waits until every row up to N rows below it has been retired and cleared, and is then written. If the FIFO holds 16 rows when such a result arrives, retirement is stalled, and the result is dropped instead, adds one to HIGH_DROPS and sets HIGH_DROP, and the head does not move.
+- While head - tail is N or more, the tail row is retired: its 64 cells are read out to the FIFO, and the tail moves up by one. The row's cells are then cleared to 0xFFFF, and only then can a newer row use the same storage. A full FIFO stalls retirement and never loses a row.
 - A result that makes no update (neither correlation passed quality, or from release 1.4 a thickness of 0) only completes its beam.
 
 FLUSH
@@ -155,7 +156,12 @@ FLUSH
 Row stream
   Rows leave in the order in which they were retired, which is increasing row order within a band. A row is 32 words. Word w carries beam 2w in bits 15:0 and beam 2w + 1 in bits 31:16. ``gs_last`` is high on word 31, and ``gs_row`` carries the row on every word. A word is transferred at a rising edge at which ``gs_valid`` and ``gs_ready`` are both high. Once ``gs_valid`` is high, it stays high and the word stays unchanged until the transfer.
 
-After ``rst_n`` the grid is cleared, which takes 512 cycles. STATUS.GRID_READY is then set. No result can reach the grid earlier, because the first beam needs more than 896 cycles.
+Because the band opens at the first result's row, a scan that reverses right after ``rst_n`` or a FLUSH loses its readings below that row as low drops. For example, with the first result at row 1,000 and the head at row 1,100, a result for row 950 is dropped although it lies only 150 rows behind the head. Results up to N - 1 rows behind the head are kept once the band spans N rows.
+
+A FLUSH of a full band retires N rows, 16 FIFO words and 32 link words each. With ``gs_ready`` low the FIFO fills after 16 rows, and the FLUSH waits on the link like any retirement.
+
+Clear after reset
+  After ``rst_n`` the grid writes 0xFFFF to every cell, four memory words of 64 bits at a time. This takes 4N cycles, 512 in releases 1.0 to 1.4 and 1,024 in release 1.5. STATUS.GRID_READY is then set. The first result cannot reach the grid earlier. The first beam's window 3 ends at least 256 cycles after its ``bf_first``, its two correlations take 2 x P x (64 + LANES) cycles after that (768 at 64 lanes), and the peak search, both fits and the conversion add L cycles before the result reaches the grid. The first result therefore arrives no earlier than 256 + 768 + L = 1,024 + L cycles after the first ``bf_first``, which can come two cycles after the reset ends (see Resets). L is 67 cycles in release 1.5, counted from the end of the second correlation to the edge at which the grid takes the result, so the clear ends at most 67 cycles ahead of the earliest first result.
 
 Encoder
 -------

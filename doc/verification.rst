@@ -639,3 +639,158 @@ Not checked
 - A zero reading for the row whose retirement has started, during a FLUSH, or cut by ``rst_n``, and a zero from VELOCITY_SCALE 0 at a positive spacing, are not in the case.
 - The counter lines on release 1.3's RTL were seen only in the two scratch cases, which are not kept.
 - The case is made for 64 lanes only.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's function with a band of 256 rows in four 1024x64 memories, a grid clear of 1,024 cycles after ``rst_n`` and version 4 in the ID register, as the interface specification states under Grid and row stream and in its register map. make copies release 1.4's sources from build/eco2/src to build/band256/src and applies the RTL, model and bench patches of band256/. It regenerates the cases with the patched model, then with lp/make_cases.py and band256/make_cases.py, and adds the run of band256/runs.txt to the copy's design description. No two patches touch the same file. The RTL patch is the design's, and we wrote the cases and bench changes from the specification.
+
+We changed the following:
+
+- The model patch sets GRID_ROWS to 256, GRID_CLEAR_CYCLES to 1024 and VERSION to 4, and writes the stall, retire and zero cases for any band depth. Their rows move up by 128 (the stall case's high drops are rows 279, 287 and 295), and every .exp file expects 0x5643_0440 in ID.
+- band256/make_cases.py adds five cases with the patched model, in the same way as release 1.2's generator: band_edge, reverse, wrap, flush_full and first_beam.
+- The testbench expects 0x5643_04 in ID[31:8], where it checks the lane count at the start of every case and in the read at the first edge after ``prst_n``.
+- A grid-ready watch runs in every run, and a new bench test ``grid_ready`` plays the earliest first beam after ``rst_n``.
+- A twelfth run, ``+test=grid_ready,first_beam,band_edge,reverse,wrap,flush_full +backpressure=1 +seed=7``, plays them. The bench now has twelve runs, which is sign-off's limit.
+
+Cases of the band
+~~~~~~~~~~~~~~~~~
+
+Each case streams single beams of 768 samples with 100 idle cycles after each, moves the encoder (PITCH 1) between them, and ends with a FLUSH. Every check of the generator was seen to fail on a model with one rule altered: a band of 128 rows, a distance test one row short or one row long, a FIFO of 17 rows, slots of row mod 128 (the top bank address bit lost), slots of row mod 255, slots that are read out but not cleared, a new band that reaches 255 rows below its first result, a result of 0 that is written, a late trigger, a peak one lag high and ID version 3. The model with a band of 128 rows refuses flush_full, since its result above the band then waits behind a full FIFO.
+
+=========== ==========================================================================================
+Case        What it tells apart
+=========== ==========================================================================================
+band_edge   From a band opened at row 40, results at tail + 255 (written), tail + 256 (one retirement)
+            and tail + 257 (two retirements), then results for the three retired rows (low drops) and
+            the new tail (written). A band of 128 rows, or a distance test one row off, fails it.
+reverse     The design review's case D3: the band opens at row 1000, and row 950 after row 1100 is a low
+            drop. With the band full at row 1255, row 1000 (255 back) is written. At row 1256, rows 1000
+            and 999 (256 and 257 back) are low drops and row 1001 is written. Rows 1001 and 1129 hold
+            beam 27, so a lost bank address bit 9 mixes their readings.
+wrap        A full band from row 0xFF81 to 0x0080 across the wrap, with readings on rows 0xFFFF and 0 in
+            one beam. Row 0x0081 retires 0xFF81 and takes its slot, whose old cells must read 0xFFFF.
+flush_full  A full band from row 500 to 755, then ``gs_ready`` low and FLUSH, which retires 16 rows and
+            waits. Meanwhile row 771 (tail + 255) is written as the new head and row 772 (tail + 256)
+            meets the full FIFO as a high drop. Rows 500 to 771 then stream.
+first_beam  The source of the ``grid_ready`` test: IF_START and the gate delays at 0, a trigger on
+            sample 1, and the same samples at VELOCITY_SCALE 0 (a result of 0) and 0x1DA0 (0x0B9B).
+=========== ==========================================================================================
+
+Grid ready after rst_n
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench drives and reads the ports alone, as sign-off requires, so it sees a result reach the grid by its effect: a word on the link, a drop bit in STATUS, or a FLUSH that completes when the result is taken. In every run, from each release of ``rst_n`` until it is asserted again, the watch holds every STATUS read against the clear. GRID_READY must not read 1 in a read taken less than 1,024 cycles after edge R + 2, nor 0 in one taken more than 16 cycles after that. No result may show before a read has given GRID_READY, and no read may give 0 once a result has shown. A poller reads STATUS every 16 cycles until GRID_READY reads 1, so every release gets a reading. The tests that place accesses at exact edges (the ``rst_n`` sweeps, the STATUS reads at the release and the first-edge accesses of ``reset_random``) hold it off. A release is logged with its reads and its first result, and each run ends with a count. In the twelve runs on the patched copy the watch saw 179 releases, read GRID_READY after 46 of them and saw a result after 41. The others are nearly all the ``rst_n`` sweeps of ``reset_clk``, which stream no beam, and the rest were cut by the next reset before the clear ended.
+
+The ``grid_ready`` test presents first_beam's beam at edge R + 2, the first that the specification allows, writes FLUSH 16 cycles later and reads STATUS back to back until FLUSH_BUSY falls. The beam reads 0, so its FLUSH completes as soon as its result is taken, and every read must show GRID_READY by then. Six rounds place the release in both ``pclk`` phases and start the reads 0 to 2 ``pclk`` cycles later, so that together they read STATUS at every edge. Two more rounds send the beam at VELOCITY_SCALE 0x1DA0, whose row 0 must stream with the model's cell. On the patched copy the rounds together give these edges, counted from the edge that samples ``bf_first``:
+
+============================================================ ===== ===============================
+Event                                                        Edge  Seen by
+============================================================ ===== ===============================
+The grid sets GRID_READY                                     1,024 Scratch probe
+First read that gives GRID_READY (1,025 gives 0)             1,026 Bench
+The correlator hands both peaks to the converter             1,046 Scratch probe
+The grid takes the result                                    1,091 Scratch probe
+First read that gives FLUSH_BUSY 0 for the result of 0       1,094 Bench
+First word of row 0 for the reading                          1,180 Bench
+============================================================ ===== ===============================
+
+The bench logs a margin of 68 cycles, from the first read with GRID_READY to the first with the result taken. At the grid itself it is 67 cycles, and so is L, from 1,024 cycles after ``bf_first`` to the edge at which the grid takes the result: 22 cycles until the converter takes both peaks and 45 in the fits and the conversion. The interface specification now gives that value. The three edges marked scratch probe were read once from a copy of the bench with a monitor on the grid's and converter's handshakes, which is not kept, because sign-off's bench may not reach inside the design. The same copy showed no result waiting at the grid.
+
+Runs
+~~~~
+
+======================================= ==================================== ===============================================================
+Run                                     Sources                              Result
+======================================= ==================================== ===============================================================
+lock, design and bench                  Release 1.5 copy                     PASS, 12 of 12 runs, beam_cycles 768, event latency 5 (band256_tb/function)
+lock, design and bench, before          Copy without the band's bench        FAIL, 0 of 11 runs, each on the ID alone (band256_tb/function_before)
+design and bench                        The copy with release 1.4's RTL      FAIL, 0 of 12 runs pass (band256_tb/r14/signoff)
+bench, three hand-made mutants          The copy with one mutant each        FAIL on every mutant (band256_tb/hand_mutants)
+coverage                                Release 1.5 copy                     PASS, lines 99.5 % (1135 of 1141), branches 96.4 % (485 of 503) (band256_tb/mutants)
+mutants, default draw                   Release 1.5 copy                     PASS, 27 of 30 caught with 1 equivalent and 1 set aside, control 19 of 20 with 2 equivalent (band256_tb/mutants)
+======================================= ==================================== ===============================================================
+
+The names in brackets are folders under build/. Times are the Verilator wall times in each run's log, on a machine that was also running a layout, so they vary by a few tenths of a second between runs. Simulated times are unchanged but for the new run.
+
+=================================================================== ============ ============
+Run                                                                 Before       After
+=================================================================== ============ ============
+``+test=workload``                                                  1.69 s       1.69 s
+``+test=stall +row_end_stall=1``                                    0.91 s       1.32 s
+``+test=config,sweep,rounding,zero +seed=2``                        1.85 s       1.91 s
+``+test=overlap,retire +backpressure=1 +seed=3``                    0.61 s       0.49 s
+``+test=flush,encoder,corners +backpressure=1 +seed=4``             0.61 s       0.64 s
+``+test=reset,drops,counts +backpressure=1 +seed=5``                0.47 s       0.46 s
+``+test=reset_pclk +case=workload``                                 0.55 s       0.79 s
+``+test=reset_clk +case=stall``                                     2.93 s       2.44 s
+``+test=reset_random +case=flush +seed=1``                          0.78 s       0.50 s
+``+test=reset_random +case=overlap +seed=2``                        0.39 s       0.37 s
+``+test=abandon,backlog,encoder_reset,peaks +seed=6``               0.78 s       0.47 s
+``+test=grid_ready,first_beam,band_edge,reverse,wrap,flush_full``   (none)       1.49 s
+All runs                                                            11.56 s      12.56 s
+Bench check with its build                                          22 s         29 s
+=================================================================== ============ ============
+
+The new run simulates 167,000 cycles (1.29 ms), of which the ``grid_ready`` test takes about 9,700.
+
+Release 1.4's RTL
+~~~~~~~~~~~~~~~~~
+
+For the run on release 1.4's RTL, a scratch copy of the release 1.5 copy took build/eco2/src/rtl, and sign-off ran from copies of the design description and configuration that name it and the 512x64 memory. Every run fails on the ID and on the watch, whose reads give GRID_READY 514 to 533 cycles after each release. The new run also fails in each band case. These are lines of its log:
+
+.. code-block:: text
+
+   ERROR cycle 905, case first_beam: GRID_READY reads 1 in a read taken 519 cycles after rst_n, before a clear of 1024 cycles can end
+   ERROR cycle 9689, case first_beam: ID reads 56430340, expected 564304xx
+   ERROR cycle 42842, case band_edge: row 0029 (exp line 9), beam 9: expected 1754, seen ffff at cycle 18465
+   ERROR cycle 42931, case band_edge: register 018 (exp line 276) reads 00000002, expected 00000003
+   ERROR cycle 78272, case reverse: row 03e8 (exp line 8), beam 24: expected 16b3, seen ffff at cycle 53979
+   ERROR cycle 78272, case reverse: row 0469 (exp line 141), beam 27: expected 165a, seen ffff at cycle 65974
+   ERROR cycle 109037, case wrap: row ff81 (exp line 8), beam 33: expected 1652, seen ffff at cycle 84772
+   ERROR cycle 147130, case flush_full: 1 more rows than expected, the first row 0304 at cycle 145130
+   ERROR cycle 147219, case flush_full: register 01c (exp line 287) reads 00000000, expected 00000001
+
+The band cases also read BEAM_DROPS 3 and 2 in band_edge and reverse, where results wait for retirements that a band of 128 rows needs, and flush_full streams row 772, which release 1.4's grid writes instead of dropping.
+
+Hand-made mutants
+~~~~~~~~~~~~~~~~~
+
+The three mutants are patches of the patched grid in tests/own/band256/. Each was applied to its own copy of build/band256/src, whose design description and configuration name the copy, and sign-off ran only the bench on it, from a make recipe for a target band256-hand-mutants that follows eco2-hand-mutants. The recipe passed on the three mutants and failed on a patch that changes only a comment.
+
+================== ================================================== ===============================================
+Mutant             Change                                             Runs that fail
+================== ================================================== ===============================================
+distance_127_rows  ``result_high`` tests ``offset[14:7]``             Stall, third, fourth, ``reset_clk``, eleventh,
+                                                                      twelfth (FLUSH never completes)
+clear_511          The clear ends at address 511                      All twelve (the watch)
+bank_address_bit_9 Bank address bit 9 tied to 0 at the four banks     Stall, third, fourth, ``reset_clk``, eleventh,
+                                                                      twelfth
+================== ================================================== ===============================================
+
+.. code-block:: text
+
+   ERROR cycle 226815, case band_edge: FLUSH_BUSY did not clear in 200000 cycles
+   ERROR cycle 905, case first_beam: GRID_READY reads 1 in a read taken 519 cycles after rst_n, before a clear of 1024 cycles can end
+   ERROR cycle 50335, case band_edge: row 00a7 (exp line 138), beam 6: expected ffff, seen 16d2 at cycle 37735
+
+These are the first lines of the twelfth run for each mutant in turn. With the distance test at 127 rows, a result at tail + 128 to tail + 255 waits for a retirement that never becomes due, and a FLUSH then waits for that beam, so neither completes. With bit 9 lost, row 0xA7 shows the reading of row 0x127, 128 rows above it.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check of the bench was made to fail once on a scratch copy: GRID_READY 200 cycles late in STATUS (still 0 after the clear, a result before GRID_READY, the earliest beam complete before GRID_READY), a FLUSH that does not wait for beams in flight, a FLUSH_BUSY that never falls, a third stage in the ``clk`` reset synchronizer (``bf_first`` at R + 2 not taken), a read channel whose ready or valid never rises, first_beam's files with the first scale not 0, the second scale 0, no scale write between the beams, a changed cell and no row 0, a jitter added to one round's reads, and a watch that never opens.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The default draw is release 1.4's, with the same counts and the same survivors: 14, 15 and 30 over all modules and 110 in control logic, argued under Mutants, Release 1.2 and Release 1.3 above, 110 with a proof. Its mutants in the grid (``result_waits``, ``row_space``, a read flag of bank 3, ``word_index``, ``band_start``, ``state`` and ``take``, and in control logic ``drop_low`` and ``retire_step``) are caught, mutant 94 (the IDLE match of ``head``) is proved equivalent, and mutant 93 (``begin_retire`` inverted) hangs, as does mutant 22 (the second stage of the ``pclk`` reset synchronizer inverted). Both count as caught. In the first run of the draw, on the copy built before the last change to the generator's notes, mutant 22 failed a run instead of hanging, with the same counts. Coverage misses the same 6 lines and 18 branches as release 1.4. No mutant of the draw lies in the widths that the band depth sets, so those are judged by the hand-made mutants.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off's gate-level runs of the new run on release 1.5's netlists are run by its own configuration and are not part of these runs.
+- The margin and L were measured at 64 lanes only, and the edges marked scratch probe in a copy of the bench that is not kept.
+- The watch sees a result only by its effect, so a result that is taken during the clear and shows nothing until after GRID_READY passes it. The ``grid_ready`` test closes that gap for the first result alone.
+- Mutant draws with seeds 2 and 3 were not run on release 1.5.
+- The band cases are made for 64 lanes and a PITCH of 1, and none of them cuts a full band with ``rst_n``.
