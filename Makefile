@@ -203,19 +203,22 @@ mutants:
 
 # CI
 # The source copies are made first. Then two streams run side by side: the layouts of release 1.0,
-# ECO 1.1, releases 1.2 and 1.3 and the ECO of release 1.4 on the layout just built, and the
-# function checks, coverage and mutants of every release with its proofs. The checks take six jobs
-# so that both streams stay within the machine's cores. Each step's wall time goes to
+# ECO 1.1, releases 1.2 and 1.3, the ECO of release 1.4 on the layout just built and release 1.5's
+# layout, and the function checks, coverage and mutants of every release with its proofs. Release
+# 1.5's mutants end the layout stream, so that the two streams take about the same time. The checks
+# take six jobs so that both streams stay within the machine's cores. Each step's wall time goes to
 # logs/ci_times.txt, and a step that fails stops its stream and fails the run.
 CHECK_JOBS ?= $(THREADS)
-CI_SOURCES := eco1-source lp-source s150-source eco2-source
+CI_SOURCES := eco1-source lp-source s150-source eco2-source band256-source
 CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-route equivalence \
   eco1-layout eco1-timing eco1-check-route eco1-equivalence \
   lp-layout lp-timing lp-check-route lp-equivalence lp-spares \
   s150-layout s150-timing s150-check-route s150-equivalence s150-spares \
-  eco2-layout eco2-timing eco2-check-route eco2-equivalence eco2-report eco2-report-fails eco2-spares
+  eco2-layout eco2-timing eco2-check-route eco2-equivalence eco2-report eco2-report-fails eco2-spares \
+  band256-layout band256-check-floorplan band256-early band256-timing band256-check-route band256-equivalence \
+  band256-spares band256-mutants
 CI_CHECKS := function mutants eco1-function eco1-mutants lp-function lp-mutants s150-function s150-mutants \
-  s150-proofs s150-proofs-fails eco2-function eco2-mutants eco2-hand-mutants
+  s150-proofs s150-proofs-fails eco2-function eco2-mutants eco2-hand-mutants band256-function band256-hand-mutants
 ci_stream = for step in $(2); do \
     start=$$SECONDS; \
     $(MAKE) --no-print-directory $$step $(3) > $(FLOW_DIR)/logs/ci_$$step.log 2>&1 \

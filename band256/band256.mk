@@ -159,6 +159,41 @@ band256-function: band256-source
 band256-mutants: band256-source
 	signoff run $(BAND_CONFIG) --only coverage,mutants --out build/signoff/band256_mutants -j $(CHECK_JOBS)
 
+# HAND-MADE MUTANTS
+# Each patch in tests/own/band256/ leaves one width of the band at release 1.4's depth in the patched
+# grid. It is applied to a copy of the patched sources whose design description and configuration
+# name the copy, and only the bench runs on it. The sign-off command's own exit is not read, since it
+# fails on a caught mutant; the bench's runs in its report are. The target fails unless a bench run
+# fails on every mutant. A mutant whose copy still names the patched sources, or whose report can't
+# be read, counts as not caught.
+BAND_HAND_PATCHES := $(sort $(wildcard tests/own/band256/*.patch))
+BAND_HAND_DIR := $(BAND_DIR)/hand_mutants
+
+.PHONY: band256-hand-mutants
+
+band256-hand-mutants: $(BAND_SRC)/design.json $(BAND_HAND_PATCHES)
+	test -n "$(BAND_HAND_PATCHES)"
+	rm -rf $(BAND_HAND_DIR)
+	missed=0; \
+	for file in $(BAND_HAND_PATCHES); do \
+	  name=$$(basename $$file .patch); copy=$(BAND_HAND_DIR)/$$name; \
+	  mkdir -p $$copy; \
+	  cp -r $(BAND_SRC) $$copy/src; \
+	  patch -p1 --no-backup-if-mismatch -d $$copy/src < $$file || exit 1; \
+	  sed 's|$(BAND_SRC)/|'$$copy'/src/|g' $(BAND_SRC)/design.json > $$copy/src/design.json; \
+	  sed 's|^design = .*|design = "'$$copy'/src/design.json"|' $(BAND_CONFIG) > $$copy/$(TOP)_band256.toml; \
+	  if grep -q '$(BAND_SRC)/' $$copy/src/design.json || ! grep -q "^design = \"$$copy/src/" $$copy/$(TOP)_band256.toml; then \
+	    echo "$$name: the copy still names $(BAND_SRC)"; exit 1; fi; \
+	  signoff run $$copy/$(TOP)_band256.toml --only bench --out $$copy/signoff -j $(CHECK_JOBS) > $$copy/signoff.log 2>&1 || true; \
+	  python3 -c 'import json, sys; \
+	    bench = json.load(open(sys.argv[1] + "/signoff/report.json"))["checks"]["bench"]; \
+	    failed = [item["name"] for item in bench["items"] if item["name"].startswith("run/") and item["status"] == "fail"]; \
+	    print(sys.argv[2] + ":", f"caught in {len(failed)} runs, first {failed[0]}" if failed else "NOT CAUGHT"); \
+	    sys.exit(0 if failed else 1)' $$copy $$name || missed=$$((missed + 1)); \
+	  grep -h -m 2 '^ERROR' $$copy/signoff/bench/run.*.log | head -4 || true; \
+	done; \
+	test $$missed -eq 0
+
 band256-spares: band256-layout
 	python3 scripts/check_spares.py $(BAND_FINAL).def $(BAND_FLOW)/reports/spares.txt --lef $(CELL_LEF) --minimum $(LP_SPARES_MINIMUM)
 
@@ -188,11 +223,12 @@ band256-power: $(BAND_FINAL).v
 
 # HAND-OFF
 # The views of the new part, written from release 1.5's layout and read back. Its outline and pin
-# places are its own, and its pins keep release 1.0's names, edges, layers and order.
+# places are its own, and its pins keep release 1.0's names, edges, layers and order. Its memories
+# differ from release 1.0's, so the settings' checksums are kept apart from release 1.0's.
 handoff-band256: band256-layout band256-gds
 	$(MAKE) --no-print-directory handoff BAND_STEP=handoff ECO2_STEP=handoff S150_STEP=handoff LP_STEP=handoff ECO1_STEP=handoff \
 	  MEMORIES="$(BAND_MEMORIES)" HANDOFF_FROM=$(BAND_FINAL) HANDOFF_DIR=$(BAND_DIR)/handoff SDC_FUNC=$(BAND_SDC_FUNC) \
-	  SDC_SHIFT=$(BAND_SDC_SHIFT) FLOW_DIR=$(BAND_FLOW)
+	  SDC_SHIFT=$(BAND_SDC_SHIFT) SUMS=$(BAND_DIR)/handoff/sums
 	$(MAKE) --no-print-directory band256-lef-pins
 
 band256-lef-pins:
