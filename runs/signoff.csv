@@ -31,6 +31,22 @@ virden_ctm_150,setup_slack_ns,0.057285
 virden_ctm_150,synth_cells,87029
 virden_ctm_150,timed_endpoints,50761
 virden_ctm_150,wire_length_um,5.10249e+06
+virden_ctm_band256,bench_beam_cycles,768
+virden_ctm_band256,bench_event_latency_cycles,5
+virden_ctm_band256,cell_area_um2,1.64619e+06
+virden_ctm_band256,core_area_um2,4.52588e+06
+virden_ctm_band256,die_area_um2,4.71724e+06
+virden_ctm_band256,excepted_endpoints,5062
+virden_ctm_band256,exceptions,14
+virden_ctm_band256,hold_slack_ns,0.072593
+virden_ctm_band256,max_delays_ns,7.692
+virden_ctm_band256,multicycles,3
+virden_ctm_band256,period_ns,7.692
+virden_ctm_band256,power_mw,90.8038
+virden_ctm_band256,setup_slack_ns,0.373387
+virden_ctm_band256,synth_cells,84258
+virden_ctm_band256,timed_endpoints,50781
+virden_ctm_band256,wire_length_um,5.11458e+06
 virden_ctm_eco1,bench_beam_cycles,768
 virden_ctm_eco1,bench_event_latency_cycles,5
 virden_ctm_eco1,cell_area_um2,1.7165e+06
