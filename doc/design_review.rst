@@ -272,3 +272,49 @@ These cases were found in the plan of release 1.4, the metal-only ECO on release
      - Every existing wire of a changed net stays, each branch starts from a pin of its net, and only stubs on Metal1 to Metal3 are cut. The ECO's plan lists the changed nets with shapes from Via3 up (eight ``product_q`` bits and the ID decode) and cuts no stub on them. For the same reason ``result_update`` takes the new test on the a22oi's SATURATE input, not on its ``update_q`` input, whose wire to that pin runs on Metal4 and Metal5.
      - Sign-off's [frozen] check of base layers and of every layer from Via3 up against release 1.3's final DEF, and the per-layer GDS comparison (``make eco2-xor``: Metal1, Metal2, Via1, Via2 and Metal3 changed, run r16)
      - fixed
+
+Release 1.5
+-----------
+
+These cases were found in the plan of release 1.5, the deep-band derivative, before its patches, floorplan or layout were written. Each fix is in the plan and in band256/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - D1
+     - medium
+     - The power margin of about 10 mW was counted from release 1.2's 89.36 mW, but release 1.5 carries release 1.3's lane accumulate and link logic and release 1.4's zero test, in a die 18 % larger. A rise above 10.6 mW from an unmeasured baseline fails the 100 mW bar, and nothing bounded it.
+     - The RTL is synthesized and laid out at 130 MHz in the trial outline and its power measured on the workload activity before the outline is fixed, and the budget is taken from that figure.
+     - Sign-off's power check on the trial layout (89.998 mW, split by unit and category against release 1.2's 89.358 mW, run r18), and sign-off's power at the release (run r19)
+     - fixed
+   * - D2
+     - low
+     - The planned case "a result that reaches the grid during the clear" can never happen: window 3 ends at least 256 cycles after the first ``bf_first`` and both correlations take 768 cycles more, so the first result comes no earlier than cycle 1,024 + L, after the clear, and the margin of L cycles was unstated.
+     - The interface specification states the bound with L (67 cycles). The bench holds in every run that no result shows before GRID_READY after any ``rst_n``, and runs the earliest first beam (``bf_first`` at the first edge allowed, gate delays 0) with its margin logged. The grid's wait on a busy bank keeps release 1.0's cases.
+     - ``+test=grid_ready,...`` and the grid-ready watch in all twelve runs on release 1.5's RTL, and in sign-off's gate-level runs on its routed netlist (run r19); the clear left at 511 is caught in every run
+     - fixed
+   * - D3
+     - low
+     - "Step back up to 255 rows": the first beam after reset is at row 1,000, the crawler reaches row 1,100 and backs up to row 950, which is only 150 rows behind the head but below the tail, so every result there is a low drop.
+     - The promise holds once the band spans 256 rows. The band still opens at the first result's row after ``rst_n`` or a FLUSH, and the specification says so with this example.
+     - The ``reverse`` case: row 950 after the band opens at 1,000 is a low drop, and on a full band reverses of 255 rows are written and of 256 and 257 rows dropped
+     - fixed
+   * - D4
+     - low
+     - The outline was to be fixed at the first synthesis against a ceiling of 5.04 mm², which at 62 % allows at most 1.684 mm² of cells. Any growth of the band control after that breaks either the 62 % check or the locked ceiling.
+     - The outline is fixed at the derivative's RTL freeze, and the locked ceiling is 5.13 mm².
+     - The floorplan check's utilization (62.09 % with the spares) and ratio on the fixed outline of 4.717 mm², in CI, and sign-off's die area goal (run r19)
+     - fixed
+   * - D5
+     - low
+     - A grid strip pair with its 20 um gap is about 1,589 um long against a core east half of about 1,547 um, so the strips cannot sit in the east half. The middle band's height was quoted on two bases.
+     - The strips run from about x = 1,460 um to the east core edge, and the band heights are given on one basis.
+     - The floorplan check on macro places and keep-outs, and the density and congestion maps of the first placement (run r18)
+     - fixed
