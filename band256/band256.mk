@@ -199,12 +199,13 @@ band256-spares: band256-layout
 
 # SIGN-OFF
 # The whole run on release 1.5's layout, then the own scripts in folders of their own, the floorplan
-# check, the spare check and the hand-off.
+# check, the spare check, the hand-off, and the workload power split with the idle run beside it.
 .PHONY: signoff-band256 band256-own-checks handoff-band256 band256-lef-pins band256-lef-pins-fails band256-power
 signoff-band256: band256-gds band256-timing band256-equivalence
 	signoff run $(BAND_CONFIG) --out $(BAND_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory band256-own-checks
 	$(MAKE) --no-print-directory handoff-band256
+	$(MAKE) --no-print-directory band256-power
 
 band256-own-checks:
 	$(MAKE) --no-print-directory -k own-checks BAND_STEP=own ECO2_STEP=own S150_STEP=own LP_STEP=own ECO1_STEP=own \

@@ -433,3 +433,8 @@ Clocking
 ~~~~~~~~
 
 The clock plan is release 1.2's: every register clock pin on an ``sg13g2_buf_4`` leaf, every clock gate driving buffers, trunks on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing with their record in runs/clock_trunks_band256.txt, 0.4 ns of transition at every pin of the tree at slow, and 150 ps at the register clock pins at typical. The reset trees' recovery is reported as a path class of its own. The 32 chains keep one clock domain each and at most 600 flip-flops.
+
+Power budget
+~~~~~~~~~~~~
+
+Release 1.5 runs release 1.4's RTL, which carries release 1.3's lane accumulate and link logic and release 1.4's zero test, so release 1.2's 89.36 mW was not its baseline. Before the outline was fixed, the first synthesis was laid out in the trial outline and sign-off's power check read 90.0 mW on the workload at the typical corner (run r18). Against release 1.2 the lane array's logic rose by 1.5 mW and the clock network fell by 0.6 mW, and the 1024x64 memories add about 0.01 mW at one update a beam. The budget is therefore the bar of 100.0 mW with 10 mW in hand, which the fixed outline, smaller than the trial one, does not spend. The final layout reads 90.8 mW, and 12.4 mW idle (run r19).
