@@ -202,12 +202,14 @@ mutants:
 	signoff run signoff/$(TOP).toml --only coverage,mutants --out build/signoff/mutants -j $(CHECK_JOBS)
 
 # CI
-# The source copies are made first. Then two streams run side by side: the layouts of release 1.0,
-# ECO 1.1, releases 1.2 and 1.3, the ECO of release 1.4 on the layout just built and release 1.5's
-# layout, and the function checks, coverage and mutants of every release with its proofs. Release
-# 1.5's mutants end the layout stream, so that the two streams take about the same time. The checks
-# take six jobs so that both streams stay within the machine's cores. Each step's wall time goes to
-# logs/ci_times.txt, and a step that fails stops its stream and fails the run.
+# The source copies are made first. Then two streams run side by side. The layout stream builds
+# the layouts of release 1.0, ECO 1.1, releases 1.2 and 1.3, the ECO of release 1.4 on the layout
+# just built and release 1.5's layout, with their checks. The check stream takes the function
+# checks, coverage and mutants of every release with its proofs, the longest first, and the layout
+# stream joins it from the other end of that list once its layouts are done. A step is claimed by
+# making its folder under logs/ci_claims, so each runs once. The check stream takes seven jobs and
+# the layout tool eight threads, the machine's cores. Each step's wall time goes to
+# logs/ci_times_STREAM.txt, and a step that fails stops its stream and fails the run.
 CHECK_JOBS ?= $(THREADS)
 CI_SOURCES := eco1-source lp-source s150-source eco2-source band256-source
 CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-route equivalence \
@@ -216,10 +218,13 @@ CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-
   s150-layout s150-timing s150-check-route s150-equivalence s150-spares \
   eco2-layout eco2-timing eco2-check-route eco2-equivalence eco2-report eco2-report-fails eco2-spares \
   band256-layout band256-check-floorplan band256-early band256-timing band256-check-route band256-equivalence \
-  band256-spares band256-mutants
-CI_CHECKS := function mutants eco1-function eco1-mutants lp-function lp-mutants s150-function s150-mutants \
-  s150-proofs s150-proofs-fails eco2-function eco2-mutants eco2-hand-mutants band256-function band256-hand-mutants
+  band256-spares
+CI_CHECKS := mutants eco1-mutants lp-mutants s150-mutants eco2-mutants band256-mutants ci-proofs \
+  function eco1-function lp-function s150-function eco2-function band256-function eco2-hand-mutants band256-hand-mutants
+CI_CLAIMS := $(FLOW_DIR)/logs/ci_claims
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 ci_stream = for step in $(2); do \
+    $(if $(4),mkdir $(CI_CLAIMS)/$$step 2>/dev/null || continue;) \
     start=$$SECONDS; \
     $(MAKE) --no-print-directory $$step $(3) > $(FLOW_DIR)/logs/ci_$$step.log 2>&1 \
       || { echo "$$step failed"; tail -40 $(FLOW_DIR)/logs/ci_$$step.log; exit 1; }; \
@@ -227,12 +232,21 @@ ci_stream = for step in $(2); do \
   done
 ci:
 	mkdir -p $(FLOW_DIR)/logs
-	rm -f $(FLOW_DIR)/logs/ci_times*.txt
+	rm -rf $(FLOW_DIR)/logs/ci_times*.txt $(CI_CLAIMS)
+	mkdir -p $(CI_CLAIMS)
 	for step in $(CI_SOURCES); do $(MAKE) --no-print-directory $$step; done
-	( $(call ci_stream,layout,$(CI_LAYOUT)) ) & layout=$$!; \
-	( $(call ci_stream,checks,$(CI_CHECKS),CHECK_JOBS=6) ) & checks=$$!; \
+	( $(call ci_stream,layout,$(CI_LAYOUT)) && $(call ci_stream,layout,$(call reverse,$(CI_CHECKS)),,claim) ) & layout=$$!; \
+	( $(call ci_stream,checks,$(CI_CHECKS),CHECK_JOBS=7,claim) ) & checks=$$!; \
 	status=0; wait $$layout || status=1; wait $$checks || status=1; \
-	cat $(FLOW_DIR)/logs/ci_times_*.txt; exit $$status
+	cat $(FLOW_DIR)/logs/ci_times_*.txt; \
+	missing=$$(for step in $(CI_CHECKS); do [ -d $(CI_CLAIMS)/$$step ] || echo $$step; done); \
+	if [ -n "$$missing" ]; then echo "not run: $$missing"; status=1; fi; exit $$status
+
+# The proofs and their failing mutants share a folder, so CI runs them as one step.
+.PHONY: ci-proofs
+ci-proofs:
+	$(MAKE) --no-print-directory s150-proofs
+	$(MAKE) --no-print-directory s150-proofs-fails
 
 # SIGN-OFF
 # The whole run reads both modes from the configuration. The project's own sign-off scripts are

@@ -111,19 +111,24 @@ eco2_nets = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(3) SDC=$(4) LIB
   ENDPOINTS='$(ECO2_ENDPOINTS)' OUT=$(ECO2_FLOW)/reports/nets_$(8)_$(1)_$(3).txt \
   $(PNR_RUN) -log $(ECO2_FLOW)/logs/nets_$(8)_$(1)_$(3).log eco/eco2/eco2_nets.tcl > /dev/null \
   || { tail -20 $(ECO2_FLOW)/logs/nets_$(8)_$(1)_$(3).log; exit 1; }
-eco2-nets: s150-timing $(ECO2_FLOW)/reports/final_timing.txt
+# The four reports are written again only when a layout, its parasitics or the net list changes.
+ECO2_NETS_REPORTS := $(foreach run,after_func_slow after_func_fast before_func_slow before_func_fast,$(ECO2_FLOW)/reports/nets_$(run).txt)
+ECO2_NETS_INPUTS := $(ECO2_FINAL).odb $(S150_FINAL).odb $(ECO2_FLOW)/eco2_nets.txt eco/eco2/eco2_nets.tcl $(S150_SDC_FUNC) \
+  $(foreach flow,$(ECO2_FLOW) $(S150_FLOW),$(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(flow)/reports/func_$(corner).spef))
+eco2-nets: s150-timing $(ECO2_NETS_REPORTS)
+	@grep path $(ECO2_NETS_REPORTS)
+
+$(ECO2_NETS_REPORTS) &: $(ECO2_FLOW)/reports/final_timing.txt $(call sum,$(ECO2_NETS_INPUTS) $(SLOW_LIBS) $(FAST_LIBS))
 	$(call eco2_nets,func,$(SLOW_CORNER),slow,$(S150_SDC_FUNC),$(SLOW_LIBS),$(ECO2_FINAL),$(ECO2_FLOW),after)
 	$(call eco2_nets,func,$(FAST_CORNER),fast,$(S150_SDC_FUNC),$(FAST_LIBS),$(ECO2_FINAL),$(ECO2_FLOW),after)
 	$(call eco2_nets,func,$(SLOW_CORNER),slow,$(S150_SDC_FUNC),$(SLOW_LIBS),$(S150_FINAL),$(S150_FLOW),before)
 	$(call eco2_nets,func,$(FAST_CORNER),fast,$(S150_SDC_FUNC),$(FAST_LIBS),$(S150_FINAL),$(S150_FLOW),before)
-	@grep path $(ECO2_FLOW)/reports/nets_*.txt
 
 # REPORT, SPARES AND PICTURE
 # The ECO's own figures: spares used with their places, each new or rewired net's load and
 # transition at slow against release 1.3's, the spares left free, the counts of cells and nets
 # changed, and the changed paths. It fails on a new or branched net over 0.5 ns or on any cell
 # change, and is seen to fail on a net report with one transition raised.
-ECO2_NETS_REPORTS := $(foreach run,after_func_slow after_func_fast before_func_slow before_func_fast,$(ECO2_FLOW)/reports/nets_$(run).txt)
 eco2_report = python3 eco/eco2/eco2_report.py --plan $(ECO2_FLOW)/eco2_plan.json --plan-report $(ECO2_FLOW)/reports/eco2_plan.txt \
   --before $(S150_FINAL).def --after $(ECO2_FINAL).def --spares $(S150_FLOW)/reports/spares.txt --nets $(1) --out $(2) --used $(3)
 
