@@ -158,7 +158,7 @@ Row stream
 
 Because the band opens at the first result's row, a scan that reverses right after ``rst_n`` or a FLUSH loses its readings below that row as low drops. For example, with the first result at row 1,000 and the head at row 1,100, a result for row 950 is dropped although it lies only 150 rows behind the head. Results up to N - 1 rows behind the head are kept once the band spans N rows.
 
-A FLUSH of a full band retires N rows, 16 FIFO words and 32 link words each. With ``gs_ready`` low the FIFO fills after 16 rows, and the FLUSH waits on the link like any retirement.
+A FLUSH of a full band retires N rows of 32 link words each. With ``gs_ready`` low the FIFO fills after 16 rows, and the FLUSH waits on the link like any retirement.
 
 Clear after reset
   After ``rst_n`` the grid writes 0xFFFF to every cell, four memory words of 64 bits at a time. This takes 4N cycles, 512 in releases 1.0 to 1.4 and 1,024 in release 1.5. STATUS.GRID_READY is then set. The first result cannot reach the grid earlier. The first beam's window 3 ends at least 256 cycles after its ``bf_first``, its two correlations take 2 x P x (64 + LANES) cycles after that (768 at 64 lanes), and the peak search, both fits and the conversion add L cycles before the result reaches the grid. The first result therefore arrives no earlier than 256 + 768 + L = 1,024 + L cycles after the first ``bf_first``, which can come two cycles after the reset ends (see Resets). L is 67 cycles in release 1.5, counted from the end of the second correlation to the edge at which the grid takes the result, so the clear ends at most 67 cycles ahead of the earliest first result.

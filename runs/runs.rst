@@ -24,6 +24,7 @@ r15   b1bc2ee    64    sign-off  +0.057    0         +0.098         0        0  
 r16   acc9801    64    ECO 1.4   +0.057    0         +0.099         0        0     1.67 mm2    63.8 %
 r17   acc9801    64    release   +0.057    0         +0.099         0        0     1.67 mm2    63.8 %
 r18   2b17ce5    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
+r19   c81ae06    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -46,3 +47,4 @@ Records:
 - r16_eco2_metal_only.rst: release 1.4, the metal-only ECO on release 1.3: the change's logic in release 1.3's netlist, seven tries of the ECO stage, the spares, nets, changed paths and masks, and the recorded sign-off (SIGNOFF PASS).
 - r17_release_1v4.rst: the release run of all five releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.4's steps in two streams.
 - r18_band256_trial_and_outline.rst: release 1.5's trial synthesis, trial outline and its power against release 1.2 by unit and category, the outline fixed at the RTL freeze, the floorplan judged at placement (density, congestion, worst path of each class) and the first layout's sign-off groups.
+- r19_band256_signoff.rst: release 1.5's recorded sign-off (SIGNOFF PASS, 90.80 mW), its timing by mode and corner, transition, clock pins, IR drop, power by unit against release 1.2, cells and spares.
