@@ -25,6 +25,7 @@ r16   acc9801    64    ECO 1.4   +0.057    0         +0.099         0        0  
 r17   acc9801    64    release   +0.057    0         +0.099         0        0     1.67 mm2    63.8 %
 r18   2b17ce5    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 r19   c81ae06    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
+r20   98d4d2f    64    release   +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -48,3 +49,4 @@ Records:
 - r17_release_1v4.rst: the release run of all five releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.4's steps in two streams.
 - r18_band256_trial_and_outline.rst: release 1.5's trial synthesis, trial outline and its power against release 1.2 by unit and category, the outline fixed at the RTL freeze, the floorplan judged at placement (density, congestion, worst path of each class) and the first layout's sign-off groups.
 - r19_band256_signoff.rst: release 1.5's recorded sign-off (SIGNOFF PASS, 90.80 mW), its timing by mode and corner, transition, clock pins, IR drop, power by unit against release 1.2, cells and spares.
+- r20_release_1v5.rst: the release run of all six releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.5's steps, first in fixed streams and then with shared claims.

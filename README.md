@@ -17,7 +17,7 @@ The picture shows the routed block of release 1.5 (run r19) with its signal and 
 | 1.4 | acc9801 (tag v1.4) | metal-only ECO on release 1.3's routed database: a thickness of 0 is no reading, ID version 3 (0x5643_0340), wired from 35 of release 1.3's spare cells on Metal1 to Metal3, every base layer and every layer from Via3 up unchanged | `make signoff-eco2` |
 | 1.5 | 98d4d2f (tag v1.5) | deep-band derivative, a new part: release 1.4's function with a band of 256 rows in four 1024x64 grid memories, a grid clear of 1,024 cycles, ID version 4 (0x5643_0440), at 130 MHz, laid out from synthesis in its own outline of 3071.56 x 1535.78 um with release 1.0's pin names, edges and order, 90.8 mW at the workload | `make signoff-band256` |
 
-All five releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of acc9801 ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150` and `make signoff-eco2 SIGNOFF_FLAGS=--release` one after the other in 5,753 s (run r17). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150` and `virden_ctm_eco2`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.4 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.3 are r06's, r08's, r11's and r13's byte for byte, and release 1.4's is r16's.
+All six releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 98d4d2f ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150`, `make signoff-eco2` and `make signoff-band256 SIGNOFF_FLAGS=--release` one after the other in 7,992 s (run r20). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150`, `virden_ctm_eco2` and `virden_ctm_band256`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.5 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.4 are r06's, r08's, r11's, r13's and r16's byte for byte, and release 1.5's is r19's.
 
 Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Releases 1.2 and 1.3 are third and fourth trees: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and one in `build/s150/src/` from that with `s150/rtl.patch` and `s150/bench.patch`, and lays each out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` (and then `s150/flow/`) in their place (doc/plan.rst, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from `s150/constraints/`. Release 1.4 is release 1.3's routed database changed in metal: make copies release 1.3's sources into `build/eco2/src/` with the patches of `eco/eco2/`, and the ECO stage of `eco/eco2/` maps the change onto release 1.3's spare cells and splices its wiring into release 1.3's final DEF (doc/integration.rst, Release 1.4). Release 1.5 is a fifth tree: make copies release 1.4's sources into `build/band256/src/` with the patches of `band256/`, and lays the copy out from synthesis in its own outline with the stage scripts of `flow/` and the files of `lp/flow/` and then `band256/flow/` in their place, against `band256/constraints/` (doc/plan.rst, Release 1.5).
 
@@ -77,7 +77,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check. The layouts and the function checks run as two streams side by side |
+| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check. The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (26 min 38 s on a clean clone, run r20) |
 | `make signoff` | release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make signoff-eco1` | release 1.1: builds release 1.0's layout, applies the ECO patches to a copy and synthesizes it, runs the ECO stages on release 1.0's final database, then its whole sign-off, the own scripts on its layout and `make handoff-eco1` |
 | `make signoff-lp` | release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and `make handoff-lp` |
