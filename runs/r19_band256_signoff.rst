@@ -1,7 +1,7 @@
 Run r19: release 1.5's recorded sign-off
 ========================================
 
-``make signoff-band256 SIGNOFF_FLAGS=--record`` ran on commit 1a6be79 (with the CI lines of c81ae06) in the working copy, on the layout of run r18 rebuilt from the committed sources: the same netlist and final DEF (sha256 d6de4b75bd85dab4...). It took 20 min 25 s, and the sign-off command ended **SIGNOFF PASS** for ``virden_ctm_band256`` with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable, the last because the run wrote the figures). It wrote 16 figures of ``virden_ctm_band256`` into runs/signoff.csv, and the trunk record runs/clock_trunks_band256.txt. No setting, script or source was changed after run r18.
+``make signoff-band256 SIGNOFF_FLAGS=--record`` ran on commit c81ae06 in the working copy, on the layout of run r18 rebuilt from the committed sources: the same netlist and final DEF (sha256 d6de4b75bd85dab4...). It took 20 min 25 s, and the sign-off command ended **SIGNOFF PASS** for ``virden_ctm_band256`` with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable, the last because the run wrote the figures). It wrote 16 figures of ``virden_ctm_band256`` into runs/signoff.csv, and the trunk record runs/clock_trunks_band256.txt. No setting, script or source was changed after run r18.
 
 .. code-block:: text
 
