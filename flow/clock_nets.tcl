@@ -28,7 +28,7 @@ proc clock_sinks {net} {
     set inst [$term getInst]
     set master [$inst getMaster]
     if {![$term isInputSignal]} continue
-    if {[$master isBlock] || [string match sg13g2_sdfrbp_* [$master getName]]} { set term } else { continue }
+    if {[$master isBlock] || [regexp {^sg13g2_sdfrbpq?_} [$master getName]]} { set term } else { continue }
   }
 }
 

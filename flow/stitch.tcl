@@ -42,7 +42,7 @@ set domains [dict create clk {} pclk {}]
 set follower [dict create]
 set unclocked {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1}} continue
   set name [$inst getName]
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $domains $root]} {

@@ -270,17 +270,24 @@ proc reaches_port {iterm port} {
   }
   return 0
 }
+# The q-only scan flip-flop serves where nothing reads the inverted output.
 set plain {}
 set loose {}
 set flops 0
+set q_only 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(dfrbp|sdfrbpq|sdfbbp|dlh|dll)} $master] || $master eq "sg13g2_sdfrbp_2"} { lappend plain [$inst getName] }
-  if {$master ni {sg13g2_sdfrbp_1 sg13g2_slgcp_1}} continue
-  incr flops [expr {$master eq "sg13g2_sdfrbp_1"}]
+  if {[regexp {^sg13g2_(dfrbp|sdfbbp|dlh|dll)} $master] || $master in {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}} { lappend plain [$inst getName] }
+  if {$master ni {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1}} continue
+  incr flops [expr {$master ne "sg13g2_slgcp_1"}]
+  incr q_only [expr {$master eq "sg13g2_sdfrbpq_1"}]
   if {![reaches_port [$inst findITerm SCE] $scan_enable]} { lappend loose [$inst getName] }
 }
-verdict [expr {![llength $plain] && $flops}] "every one of $flops flip-flops is sg13g2_sdfrbp_1 [some $plain]"
+if {$q_only} {
+  verdict [expr {![llength $plain] && $flops}] "every one of $flops flip-flops is sg13g2_sdfrbp_1 or, $q_only of them, sg13g2_sdfrbpq_1 [some $plain]"
+} else {
+  verdict [expr {![llength $plain] && $flops}] "every one of $flops flip-flops is sg13g2_sdfrbp_1 [some $plain]"
+}
 verdict [expr {![llength $loose]}] "every scan and clock-gate test enable comes from scan_en [some $loose]"
 
 # SUPPLY
