@@ -9,6 +9,7 @@ THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl
 LP_SYNTH_SCRIPT := tools/synth_lp.tcl
 S150_SYNTH_SCRIPT := tools/synth_150.tcl
+AREA_SYNTH_SCRIPT ?= tools/synth_area.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # LAYOUT
