@@ -350,3 +350,4 @@ include s150/s150.mk
 include eco/eco2/eco2.mk
 include tests/proofs/proofs.mk
 include band256/band256.mk
+include area/area.mk
