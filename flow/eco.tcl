@@ -91,6 +91,18 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# TRUNK LAYERS
+# The router's repairs can move a trunk that no change touched onto Metal2 or Metal3 beside a new
+# cell. A trunk left below Metal4 for more than a pin's reach is routed again from Metal4 up, as in
+# the routing stage.
+set trunk_bottom [lindex [split $trunk_layers -] 0]
+set strayed [lmap net [clock_trunks] { expr {[longest_below $net $trunk_bottom] > $pin_reach ? $net : [continue]} }]
+if {[llength $strayed]} {
+  foreach net $strayed { odb::dbWire_destroy [$net getWire] }
+  detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
+}
+puts "eco: [llength $strayed] trunk nets routed again from $trunk_bottom up"
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 # AFTER
