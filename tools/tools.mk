@@ -10,6 +10,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 LP_SYNTH_SCRIPT := tools/synth_lp.tcl
 S150_SYNTH_SCRIPT := tools/synth_150.tcl
 AREA_SYNTH_SCRIPT ?= tools/synth_area.tcl
+AREA_GOAL_SYNTH_SCRIPT := tools/synth_area_goal.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # LAYOUT
