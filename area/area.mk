@@ -111,6 +111,51 @@ area-split: area-floorplan
 	python3 scripts/area_split.py $(AREA_FLOW)/3_scan.def --lef $(CELL_LEF) -o $(AREA_FLOW)/reports/area_split.txt
 	@cat $(AREA_FLOW)/reports/area_split.txt
 
+# TRIAL
+# Each lever on its own before the outline was fixed: release 1.4's RTL in release 1.0's outline,
+# then the RTL variants of area/trial/ and the release's patch in release 1.6's outline, each with
+# its placement, clock tree, floorplan check, area split and placed path classes. The floorplan
+# check's utilization item fails on every variant but the release's, which is the figure read.
+AREA_TRIALS := base accumulate product_sum product select final_lp select_q final goal
+trial_base := AREA_PATCHES= "AREA_FLOW_FILES=area/flow/scan.tcl area/flow/settings.tcl" AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_accumulate := AREA_PATCHES=area/trial/accumulate.patch AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_product_sum := AREA_PATCHES=area/trial/product_sum.patch AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_product := AREA_PATCHES=area/trial/product.patch AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_select := AREA_PATCHES=area/trial/select.patch AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_final_lp := AREA_SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT)
+trial_select_q := AREA_PATCHES=area/trial/select.patch
+trial_final :=
+trial_goal := AREA_SYNTH_SCRIPT=$(AREA_GOAL_SYNTH_SCRIPT)
+.PHONY: area-trial
+area-trial:
+	mkdir -p build/area_trial
+	for trial in $(AREA_TRIALS); do \
+	  folder=build/area_trial/$$trial; \
+	  case $$trial in \
+	    base) options='$(trial_base)' ;; accumulate) options='$(trial_accumulate)' ;; \
+	    product_sum) options='$(trial_product_sum)' ;; product) options='$(trial_product)' ;; \
+	    select) options='$(trial_select)' ;; final_lp) options='$(trial_final_lp)' ;; select_q) options='$(trial_select_q)' ;; \
+	    final) options='$(trial_final)' ;; goal) options='$(trial_goal)' ;; \
+	  esac; \
+	  eval $(MAKE) --no-print-directory area-placed-paths AREA_DIR=$$folder $$options > $$folder.log 2>&1 \
+	    || { tail -20 $$folder.log; exit 1; }; \
+	  eval $(MAKE) --no-print-directory area-check-floorplan AREA_DIR=$$folder $$options > $$folder.floorplan.txt 2>&1 || true; \
+	  grep -q '^PASS every one of' $$folder.floorplan.txt || { echo "$$trial: no floorplan check"; exit 1; }; \
+	  python3 scripts/area_split.py $$folder/flow/3_scan.def --lef $(LEFS) -o $$folder.split.txt; \
+	done
+	python3 area/trial/trial_table.py build/area_trial $(AREA_TRIALS) | tee build/area_trial/table.txt
+
+# Sign-off's workload power on the base trial's final layout, split by unit and category
+.PHONY: area-trial-power
+area-trial-power:
+	eval $(MAKE) --no-print-directory area-layout AREA_DIR=build/area_trial/base $(trial_base) > build/area_trial/base.layout.log 2>&1 \
+	  || { tail -20 build/area_trial/base.layout.log; exit 1; }
+	mkdir -p build/area_trial/base/power
+	sed 's|build/area/|build/area_trial/base/|g' $(AREA_CONFIG) > build/area_trial/base/$(TOP)_area.toml
+	grep -q '^design = "build/area_trial/base/src/design.json"' build/area_trial/base/$(TOP)_area.toml
+	signoff run build/area_trial/base/$(TOP)_area.toml --only power --out build/area_trial/base/power/run -j $(THREADS)
+	$(call power_split,build/area_trial/base/power/run,build/area_trial/base/flow/final.v,build/area_trial/base/power/breakdown.txt)
+
 # PATH CLASSES
 # The worst setup and hold path of each class of area/path_classes.txt: on the placed design with its
 # clock tree, on estimates, and on the final layout with the flow's extraction
