@@ -31,6 +31,22 @@ virden_ctm_150,setup_slack_ns,0.057285
 virden_ctm_150,synth_cells,87029
 virden_ctm_150,timed_endpoints,50761
 virden_ctm_150,wire_length_um,5.10249e+06
+virden_ctm_area,bench_beam_cycles,768
+virden_ctm_area,bench_event_latency_cycles,5
+virden_ctm_area,cell_area_um2,1.4586e+06
+virden_ctm_area,core_area_um2,3.56956e+06
+virden_ctm_area,die_area_um2,3.74942e+06
+virden_ctm_area,excepted_endpoints,5058
+virden_ctm_area,exceptions,14
+virden_ctm_area,hold_slack_ns,0.085393
+virden_ctm_area,max_delays_ns,7.692
+virden_ctm_area,multicycles,3
+virden_ctm_area,period_ns,7.692
+virden_ctm_area,power_mw,68.9982
+virden_ctm_area,setup_slack_ns,0.526335
+virden_ctm_area,synth_cells,82895
+virden_ctm_area,timed_endpoints,45833
+virden_ctm_area,wire_length_um,4.42007e+06
 virden_ctm_band256,bench_beam_cycles,768
 virden_ctm_band256,bench_event_latency_cycles,5
 virden_ctm_band256,cell_area_um2,1.64619e+06
