@@ -318,3 +318,49 @@ These cases were found in the plan of release 1.5, the deep-band derivative, bef
      - The strips run from about x = 1,460 um to the east core edge, and the band heights are given on one basis.
      - The floorplan check on macro places and keep-outs, and the density and congestion maps of the first placement (run r18)
      - fixed
+
+Release 1.6
+-----------
+
+These cases were found in the plan of release 1.6, the area-recovered block, before its patch, scripts or layout were written. Each fix is in the plan and in area/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - A1
+     - high
+     - The q-only flip-flop lever. The scan swap stops on a q-only flip-flop from synthesis, the chain stitch takes only ``sg13g2_sdfrbp_1``, so a q-only flip-flop stays off every chain with its scan input on the tie while the shift simulation still passes, the clock-net classes match ``sg13g2_sdfrbp_*``, so a leaf of q-only sinks is drawn at the trunk rule, and the floorplan check fails any flip-flop but ``sg13g2_sdfrbp_1``.
+     - area/flow/scan.tcl swaps each flip-flop to ``sg13g2_sdfrbpq_1`` where nothing reads Q_N and to ``sg13g2_sdfrbp_1`` elsewhere. The stitch, the clock-net classes and the floorplan check take both masters and keep their results on releases 1.0 to 1.5.
+     - The floorplan check of release 1.6 (every one of 10,008 flip-flops on a scan master, 10,008 of them q-only), the scan shift run with 32 chains adding up to 10,008 flip-flops, the trunk record against release 1.5's (runs r21 and r22), and the six earlier final DEFs byte for byte (run r23)
+     - fixed
+   * - A2
+     - medium
+     - The budget's core of 2,699 x 1,329 um is not on whole sites and rows. The largest 2:1 core under 3.75 mm² is 5,621 sites by 350 rows (3.570 mm²), which at 62 % holds about 1,338,000 um² of cells after the macros and spares, so the cut is about 141,000 um² (9.5 %), not 131,000 um².
+     - The core and the target are restated on whole sites and rows. The product register takes 22 bits. Each lever is measured with the logic that it adds back before the outline is fixed.
+     - The trial table by variant, unit and cell class (run r21), the floorplan check on the fixed outline (61.57 %), and sign-off's die area goal (run r22)
+     - fixed
+   * - A3
+     - medium
+     - The 160 um spare grid on the 3.570 mm² core has 128 points, and the halos take 34 of them, which leaves 94 clusters (564 gates), under the spare check's minimum of 600.
+     - The pitch is 150 um in area/flow/settings.tcl.
+     - The spare check of release 1.6 (102 clusters, 612 gates, minimum 600), in CI and in sign-off's own scripts (run r22)
+     - fixed
+   * - A4
+     - medium
+     - A template leaf shared by two lanes moves the leaf register and its clock gate out of the lane, so a proof of the new lane against release 1.4's lane differs by one cycle at ``template_in`` and cannot hold.
+     - The proof compares ``lane_pair``, two new lanes with their shared leaf, against two of release 1.4's lanes, with the clock gates taken as enables, on smtbmc with z3.
+     - ``make area-proofs`` and its refuted mutant in ``make area-proofs-fails``, in CI
+     - fixed
+   * - A5
+     - low
+     - Wrong figures: the +0.40 ns credited to release 1.2's accumulate belongs to ``gs_ready``, and the accumulate had about 1.15 ns at placement (run r02). Release 1.0's north gap is 443 um, not 590, and the new one is 299 um at a 2.40 um pin pitch. The middle band is about 940 um before halos. The 84 % is the whole correlator, with about 12,700 cells in the peak search.
+     - The figures are corrected in the plan, and the peak search is named among the further units.
+     - The placed path classes of every trial variant and the floorplan check (run r21)
+     - fixed

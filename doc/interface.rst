@@ -3,6 +3,8 @@ VIRDEN-CTM interface
 
 VIRDEN-CTM takes beamformed A-scans on its west edge, finds the interface echo of each beam, captures three backwall echoes, measures their spacing by cross-correlation and keeps the smallest thickness per cell of a rolling grid of 128 encoder rows by 64 beams. Completed rows leave on the east edge. This note gives what is seen at the ports and registers, fully enough to verify the block from. Sizes and budgets are derived in the plan (doc/plan.rst).
 
+Release 1.6, the area-recovered block for a smaller die, has release 1.4's interface at every port and register, with ID 0x5643_0340, and every statement below for release 1.4 holds for it. Its pins keep release 1.0's names, edges, layers and order in an outline of its own.
+
 Ports
 -----
 
@@ -48,7 +50,7 @@ Addresses are byte offsets. Bits 1:0 of an address are ignored. An address that 
 ====== ==================== ====== ============ ==========================================
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ==========================================
-0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4: 3, 1.5: 4), 7:0 lane count
+0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4 and 1.6: 3, 1.5: 4), 7:0 lane count
 0x004  CTRL                 RW     0            0 ENABLE, 1 FLUSH (write 1, reads FLUSH_BUSY)
 0x008  STATUS               RO/W1C 0            see below
 0x00C  COUNT_CLEAR          WO     0            write 1 clears: 0 BEAM_COUNT, 1 BEAM_DROPS, 2 LOW_DROPS, 3 HIGH_DROPS
@@ -130,6 +132,7 @@ Spacing and thickness
   1.1     0x5643_02LL clamp(floor((P x VELOCITY_SCALE + 32768) / 65536), 0, 0xFFFE), rounded to nearest
   1.4     0x5643_03LL As 1.1, and a result of 0 makes no grid update
   1.5     0x5643_04LL As 1.4
+  1.6     0x5643_03LL As 1.4
   ======= =========== =================================================================================
 
   Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down. Releases 1.2 and 1.3 keep the rule and ID of release 1.1.

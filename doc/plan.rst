@@ -438,3 +438,114 @@ Power budget
 ~~~~~~~~~~~~
 
 Release 1.5 runs release 1.4's RTL, which carries release 1.3's lane accumulate and link logic and release 1.4's zero test, so release 1.2's 89.36 mW was not its baseline. Before the outline was fixed, the first synthesis was laid out in the trial outline and sign-off's power check read 90.0 mW on the workload at the typical corner (run r18). Against release 1.2 the lane array's logic rose by 1.5 mW and the clock network fell by 0.6 mW, and the 1024x64 memories add about 0.01 mW at one update a beam. The budget is therefore the bar of 100.0 mW with 10 mW in hand, which the fixed outline, smaller than the trial one, does not spend. The final layout reads 90.8 mW, and 12.4 mW idle (run r19).
+
+Release 1.6
+-----------
+
+Release 1.6 is the block for the next chip revision in a smaller die. Its function is release 1.4's at every port and register, at the block's 130 MHz grade, with release 1.4's testbench. The die must be at least 9.7 % smaller than the 4.155 mm² of releases 1.0 to 1.4 at the same 62 % utilization, so the area comes out of the cells. It is a new hard macro with release 1.0's pin names, edges, layers and order, and it does not replace releases 1.0 to 1.5. LANES stays 64, the arithmetic keeps its widths, the SRAMs are release 1.0's twelve, and full scan, the RTL's clock gates and at least 102 spare clusters stay.
+
+Sources
+~~~~~~~
+
+Release 1.6 is a sixth tree, built by area/area.mk:
+
+- Its RTL is release 1.4's copy (build/eco2/src) with area/rtl.patch applied, in build/area/src. The model, cases and testbench are release 1.4's, unchanged, and the design description sets every run at 7.692 ns. ``make area-rtl-diff`` writes the RTL diff against release 1.4.
+- The patch changes ``lane`` and ``lane_array`` only. ``lane_pair`` holds one template leaf and its clock gate for lanes 2p and 2p + 1, which hang on the same tap of the template broadcast. Each lane holds one resolved product of 22 bits in place of the two partial products, and adds it with release 1.2's single sum.
+- Synthesis uses tools/synth_area.tcl, release 1.2's script with the q-only flip-flop allowed. Its constraints are area/constraints/, release 1.0's files.
+- Its layout runs the stage scripts of flow/ with the files of lp/flow/ and then area/flow/ in their place. area/flow/ holds the outline, the macro places and pins (release 1.5's query scripts with the 512x64 banks), the spare pitch and the scan swap.
+
+Area budget
+~~~~~~~~~~~
+
+The core is built from whole sites (0.48 um) and rows (3.78 um) 20.16 um and 22.68 um inside the die. Under the 3.75 mm² ceiling the largest 2:1 die is 2738.40 x 1369.20 um (3.749 mm²), with a core of 5,621 sites by 350 rows, 2698.08 x 1323.00 um (3.570 mm²). At 62 % that core holds 2,213,127 um², which leaves 1,337,575 um² for the scan-mapped cells after the macros (868,149 um²) and 816 spare and tie cells (7,403 um²).
+
+Release 1.4's RTL at 130 MHz with the 512x64 banks measured 1,462,376 um² of scan-mapped cells on the floorplan, with 3,669 flip-flops already on the q-only master where synthesis left Q_N unread, and 1,482,347 um² with every flip-flop on ``sg13g2_sdfrbp_1`` (run r21). About 145,000 um² (9.8 %) had to go. The correlator held 1,173,719 um² of it, the lane array 889,190 um² and the peak search 221,952 um², and flip-flops took 753,892 um².
+
+Levers
+~~~~~~
+
+Each lever was measured at trial synthesis as the change in scan-mapped area on the floorplan, with the logic that it adds back, and placed with its clock tree in release 1.6's outline (``make area-trial``, run r21). The variants are cumulative in the order of the table.
+
+=================================================== ============ ========= ====================
+Variant                                             Cells (um²)  Change    Lane product class
+=================================================== ============ ========= ====================
+Release 1.4's RTL, every flip-flop ``sdfrbp_1``     1,482,347
+Q-only scan twin where Q_N is unread (3,669)        1,462,376    -19,971   +1.076 ns
+Release 1.2's single accumulate                     1,470,455    +8,079    +1.209 ns
+Resolved product of 22 bits, single accumulate      1,360,956    -109,499  +0.877 ns
+Shared template leaf                                1,326,715    -34,241   +0.758 ns
+Q-only master in synthesis                          1,322,297    -4,418    +0.650 ns
+Area goal in synthesis                              1,322,297    0         +0.650 ns
+=================================================== ============ ========= ====================
+
+Slacks are the worst setup of the lane product class at slow on placement estimates with the clock tree. The remaining variants tell the single accumulate apart from release 1.3's two sums and select: on the resolved product it saves 3,161 um² (1,360,956 against 1,364,117), with the shared leaf it costs 485 um², and with the q-only master in synthesis it saves 12,116 um² (1,322,297 against 1,334,413). Release 1.3's form had been chosen for 150 MHz, and at 130 MHz the two forms lie within synthesis's own scatter of a few thousand um², so release 1.6 keeps release 1.2's form, which gives the smallest netlist with the other levers.
+
+- The resolved product takes 14 of the 36 product bits out of each lane and one of the two final adders. Its 12 x 12 multiply and final add share one stage, which kept +0.650 ns at placement and +0.53 ns routed at slow.
+- The shared leaf removes 12 flip-flops and a clock gate from every pair. Its register drives both lanes' multipliers, and no net of the class comes near the 0.8 ns transition limit at placement or in sign-off's electrical check.
+- Under release 1.2's script synthesis reads Q_N of 6,343 of the 10,008 flip-flops, where the inverted output saves an inverter. Allowing the q-only master in synthesis puts every flip-flop on it, and the inverters and logic that it adds back (20,367 um² more buffers and inverters) cost less than the 54,476 um² that the q-only scan twins save.
+- The area goal gave the same netlist byte for byte, because synthesis already trades every spare picosecond for area.
+- The levers reach the target without further units, so the peak search, the converter's divider and the front end are unchanged.
+
+============================= =========== =========== ==========
+Unit or class                 Base (um²)  1.6 (um²)   Change
+============================= =========== =========== ==========
+Lane array                    889,190     745,129     -144,061
+Peak search                   221,952     228,662     +6,710
+Template broadcast            18,959      18,964      +5
+Correlator control            43,618      43,364      -254
+Front end                     78,981      78,045      -936
+Row FIFO                      52,814      52,503      -311
+Converter                     49,266      49,121      -145
+Other units                   107,596     106,509     -1,087
+Total                         1,462,376   1,322,297   -140,079
+Flip-flops                    753,892     635,548     -118,344
+Clock gates                   7,249       6,261       -988
+Lane multiply and accumulate  485,163     440,609     -44,554
+Buffers and inverters         38,935      59,302      +20,367
+Rest                          177,114     180,555     +3,441
+Tie cells                     22          22          0
+============================= =========== =========== ==========
+
+The base column is release 1.4's RTL with the q-only twin where Q_N is unread. The unit and class figures come from ``scripts/area_split.py`` on the scan-mapped floorplan, which gives each combinational cell of the correlator to the unit of the registers it feeds and counts as lane multiply and accumulate the cells whose fan-out ends only at the lanes' product and accumulator registers.
+
+Outline
+~~~~~~~
+
+The outline was fixed at the RTL freeze as the largest 2:1 die under the ceiling, because the levers leave the netlist 15,300 um² under the budget and a smaller core would drop the spare grid below 102 clusters at 150 um:
+
+- die (0, 0) to (2738.40, 1369.20) um, 3.749 mm², 2:1, long axis west to east, 9.8 % below 4.155 mm²
+- core (20.16, 22.68) to (2718.24, 1345.68) um, 5,621 sites by 350 rows, 3.570 mm²
+
+The floorplan check measures 61.57 % with the scan-mapped netlist and the 816 spare and tie cells, within half a point of 62 %.
+
+Floorplan
+~~~~~~~~~
+
+=========================== =================================== =========== =====================
+Macros                      Lower-left corners (um)             Orientation Pins face
+=========================== =================================== =========== =====================
+Echo set A, 3 x 256x16      x 39.84, 296.64, 553.44 at y 1226.90 R0          south
+Echo set B, 3 x 256x16      x 39.84, 296.64, 553.44 at y 22.68   MX          north
+Grid banks 0 and 1          x 1128.96, 1933.44 at y 1154.34      R0          south
+Grid banks 2 and 3          x 1128.96, 1933.44 at y 22.68        MX          north
+FIFO upper, 256x32          x 2301.60 at y 734.18                R0          south (channel)
+FIFO lower, 256x32          x 2301.60 at y 515.40                MX          north (channel)
+=========================== =================================== =========== =====================
+
+- The echo strips stay in the west corners, and each grid strip pair with its 20 um gap runs 1,589 um from x 1,129 to the core's east edge. The middle band between the grid strips is 940 um before halos and 900 um after (1,016 um before halos in release 1.0).
+- The FIFO stands at the east edge either side of the 100 um channel at mid-height, with the east pins on the middle band's edge.
+- The north gap between the echo and grid strips' halos is 299 um (443 um in release 1.0). It holds the 113 AXI4-Lite, encoder, clock and reset pins 2.40 um apart, and the south gap the 66 test pins.
+- The macros take 24 % of the core, against 22 % in release 1.0.
+- The power grid is release 1.0's.
+
+The floorplan was judged at placement with the clock tree (run r21). The long-axis classes keep over 4.5 ns at slow on estimates (sample stream +5.05 ns, template broadcast +4.62 ns), and the lane classes, which the levers changed, +0.65 ns.
+
+Clocking and implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock plan is release 1.2's: every register clock pin on an ``sg13g2_buf_4`` leaf, trunks on Metal4 and Metal5 at 0.40 um width and 0.42 um spacing with their record in runs/clock_trunks_area.txt, 0.4 ns of transition at every pin of the tree at slow, and the reset trees' recovery as a path class. The clock-net classes take the q-only flip-flop as a register, so leaf nets of q-only sinks stay leaves. The 32 chains keep one clock domain each and at most 600 flip-flops, and their lengths add up to the 10,008 flip-flops. The spare grid's pitch is 150 um, which gives 102 clusters of six gates (612 gates) in the smaller core.
+
+Power
+~~~~~
+
+The bar is release 1.2's 100.0 mW at the typical corner on the workload. Release 1.4's RTL in the trial reads 89.25 mW (run r21), and release 1.6 reads 69.0 mW (run r22). Fewer and smaller flip-flops take most of it: the lanes' product registers lose 14 bits each and switch on every multiply, and the q-only master has no inverted output to drive.
