@@ -354,3 +354,4 @@ include eco/eco2/eco2.mk
 include tests/proofs/proofs.mk
 include band256/band256.mk
 include area/area.mk
+include tests/proofs/area_proofs.mk
