@@ -521,16 +521,16 @@ The floorplan check measures 61.57 % with the scan-mapped netlist and the 816 sp
 Floorplan
 ~~~~~~~~~
 
-=========================== =================================== =========== =====================
-Macros                      Lower-left corners (um)             Orientation Pins face
-=========================== =================================== =========== =====================
-Echo set A, 3 x 256x16      x 39.84, 296.64, 553.44 at y 1226.90 R0          south
-Echo set B, 3 x 256x16      x 39.84, 296.64, 553.44 at y 22.68   MX          north
-Grid banks 0 and 1          x 1128.96, 1933.44 at y 1154.34      R0          south
-Grid banks 2 and 3          x 1128.96, 1933.44 at y 22.68        MX          north
-FIFO upper, 256x32          x 2301.60 at y 734.18                R0          south (channel)
-FIFO lower, 256x32          x 2301.60 at y 515.40                MX          north (channel)
-=========================== =================================== =========== =====================
+====================== ==================================== =========== ===============
+Macros                 Lower-left corners (um)              Orientation Pins face
+====================== ==================================== =========== ===============
+Echo set A, 3 x 256x16 x 39.84, 296.64, 553.44 at y 1226.90 R0          south
+Echo set B, 3 x 256x16 x 39.84, 296.64, 553.44 at y 22.68   MX          north
+Grid banks 0 and 1     x 1128.96, 1933.44 at y 1154.34      R0          south
+Grid banks 2 and 3     x 1128.96, 1933.44 at y 22.68        MX          north
+FIFO upper, 256x32     x 2301.60 at y 734.18                R0          south (channel)
+FIFO lower, 256x32     x 2301.60 at y 515.40                MX          north (channel)
+====================== ==================================== =========== ===============
 
 - The echo strips stay in the west corners, and each grid strip pair with its 20 um gap runs 1,589 um from x 1,129 to the core's east edge. The middle band between the grid strips is 940 um before halos and 900 um after (1,016 um before halos in release 1.0).
 - The FIFO stands at the east edge either side of the 100 um channel at mid-height, with the east pins on the middle band's edge.
@@ -538,7 +538,7 @@ FIFO lower, 256x32          x 2301.60 at y 515.40                MX          nor
 - The macros take 24 % of the core, against 22 % in release 1.0.
 - The power grid is release 1.0's.
 
-The floorplan was judged at placement with the clock tree (run r21). The long-axis classes keep over 4.5 ns at slow on estimates (sample stream +5.05 ns, template broadcast +4.62 ns), and the lane classes, which the levers changed, +0.65 ns.
+The floorplan was judged at placement with the clock tree (run r21). The density map is even over the lane array, and the congestion map stays below 60 % in the north and south gaps, the FIFO channel and the middle band, with spots of 70 to 80 % along the lane array's middle. The long-axis classes keep over 3.7 ns at slow on estimates (gate event hops +3.78 and +5.01 ns, sample stream +5.05 ns, template broadcast +4.62 ns), ``gs_ready`` +0.92 ns, and the lane classes, which the levers changed, +0.65 ns. The floorplan of release 1.5 therefore carried over with the 512x64 banks and no change.
 
 Clocking and implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

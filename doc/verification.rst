@@ -794,3 +794,91 @@ Not checked
 - The watch sees a result only by its effect, so a result that is taken during the clear and shows nothing until after GRID_READY passes it. The ``grid_ready`` test closes that gap for the first result alone.
 - Mutant draws with seeds 2 and 3 were not run on release 1.5.
 - The band cases are made for 64 lanes and a PITCH of 1, and none of them cuts a full band with ``rst_n``.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's function at every port and register, at 130 MHz, so its testbench is release 1.4's, locked: tb/ with the bench patches of releases 1.1, 1.3 and 1.4, release 1.2's case generator and runs, and the model with its patches. make copies release 1.4's sources from build/eco2/src to build/area/src and applies area/rtl.patch alone, and the design description sets every run at 7.692 ns. The patch changes ``lane`` and ``lane_array``: two lanes share one template leaf in ``lane_pair``, each lane holds one resolved 22-bit product, and release 1.2's single accumulate returns. No port, register map entry or cycle count changes, so no case or bench line was added.
+
+The locked bench passes its eleven runs on the RTL, and sign-off's 22 gate-level runs pass on the synthesized and routed netlists (run r22). The routed netlist is EQUIVALENT to the RTL (``make area-equivalence``).
+
+Lane pair proof
+~~~~~~~~~~~~~~~
+
+Release 1.6 gives lanes 2p and 2p + 1 one template leaf register and one clock gate, loaded on the lower lane's accumulate flag. Each lane takes the whole product of its two samples, keeps bits 22 to 1 of it in a 22-bit register, and accumulates with release 1.2's single sum. Release 1.4 has a leaf in every lane, two 18-bit partial products and the two sums of release 1.3.
+
+A formal proof in tests/proofs compares one ``lane_pair`` of release 1.6 with lanes 2p + 1 and 2p of release 1.4, whose search chain runs from the upper lane to the lower as in ``lane_array``. It reads release 1.6's RTL from its source copy, and release 1.4's ``lane`` from build/eco2/src under the name ``lane_release14``, which make writes into a copy under build/proofs/area. Both designs see the same ``clk``, ``rst_n``, ``scan_en``, template samples, flags and search samples. As in the proofs of release 1.3, the kit's clock gate cell is modelled as a latch and an AND and taken as an enable.
+
+The claim is that from a reset in the first cycle, ``search_out`` and both accumulators of the pair equal release 1.4's in every cycle once they hold a value that came from the inputs. For ``search_out`` this is from the second clock on, and for an accumulator from its lane's first term on. The registers without a reset start from any values, and the two designs' values need not agree, so the proof also holds after power-up. It runs on for any later ``rst_n`` pulses, which leave the accumulators as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Assumption
+     - Reason
+   * - ``rst_n`` low in the first cycle
+     - The stage flags of both designs start from their reset values.
+   * - ``scan_en`` at 0
+     - Scan shift is not part of the comparison.
+   * - The pair's two template samples are equal, and so are its two accumulate flags
+     - The template broadcast drives lanes in groups of four from one register (LANE TAPS in template_broadcast.sv), so both lanes of a pair hang on one tap.
+   * - No template or search sample is -2048
+     - The front end clamps every gained sample to +/-2047. The 22-bit product is exact only in that range.
+   * - Release 1.6's whole product obeys the product identity below
+     - It is proven by a proof of its own on release 1.6's lane.
+
+The first flags need no assumption, because each lane of both designs takes its own. We checked that the proof fails without each of the other input assumptions. Without the template tap or the accumulate tap the leaf differs from release 1.4's upper lane at step 1, without the reset the accumulators differ at step 1, and without the clamp a search sample of -2048 reaches a lane.
+
+The pair proof is a k-induction in sby (smtbmc with z3) at depth 8, with fourteen lemmas. They state that the reset flags of the two designs agree, that the leaf and the search samples agree and are not -2048 once loaded, that a product or sum stage loads only from loaded values, and that release 1.6's product register equals release 1.4's first-term sum, (t * s_upper) * 32 + floor(t * s_lower / 2), once loaded. The lanes' own product checks in lane.sv are proven with them.
+
+The product identity states that for every template sample t and search sample s other than -2048, release 1.6's ``whole_product`` has bit 0 equal to bit 0 of release 1.4's lower partial product, bits 22 to 1 equal to release 1.4's first-term sum, and bit 23 equal to bit 22. z3 could not prove a 12-by-12 multiplier equal to the sum of a 12-by-6 and a 12-by-7 one within 5 minutes inside the pair proof, so the identity is a proof of its own. It reads ``whole_product`` from release 1.6's lane RTL, whose search sample register starts free, so one step of bounded checking covers every pair of samples. It runs z3 on four threads. The pair proof then cuts both of release 1.6's whole products free and binds them to the identity for each lane whose samples equal release 1.4's and are not -2048. z3 keeps the state as bit vectors there, because with its default encoding it stalled at step 3 of the base case even with the identity given.
+
+``make area-proofs`` runs the product identity and then the pair proof, and both must hold. ``make area-proofs-fails`` runs the pair proof on a visible mutant and on survivor 97 of sign-off's draw (below), and each must be refuted with a trace from reset in which an accumulator differs. A proof that ends undecided, crashes or runs out of time fails either target. Each proof also covers its condition, so that a claim that never applies cannot pass.
+
+==================== ==================================================================== ======
+Run                  Result                                                               Time
+==================== ==================================================================== ======
+Product identity     Holds for every pair of samples, 2047 and -2047 reached at step 1    83-92 s
+Pair, original       Proved by k-induction, a second term in both lanes reached at step 5 4 s
+==================== ==================================================================== ======
+
+``make area-proofs`` took 85 s to 93 s in three runs on 4 cores at depth 5 and 91 s at depth 8, and ``make area-proofs-fails`` 4 s. Trial runs of earlier forms of the product identity took 110 s to 134 s.
+
+=========================================================== ======================================================= ======
+Mutant                                                      Result                                                  Time
+=========================================================== ======================================================= ======
+The product register takes ``whole_product[21:0]`` instead  Both product lemmas fail at step 3 and both             1 s
+of ``whole_product[22:1]`` (lane.sv:136), so every term is  accumulators at step 4. From template 1 and search 65,
+doubled                                                     release 1.4 accumulates 32 and the mutant 65.
+``sum_valid`` stuck at 1 in both lanes                      The flag lemmas fail at step 2 and an accumulator at    3 s
+(survivor 97)                                               step 5, one edge after the last term
+=========================================================== ======================================================= ======
+
+The targets were also seen to fail on bad inputs. ``make area-proofs`` fails with the mutant in place of release 1.6's lane, ``make area-proofs-fails`` fails with a patch that changes a comment only, and the product identity fails on -2048 times -2048 (16 s) when both clamps are dropped.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The default draw on release 1.6's RTL catches 28 of 30 mutants over all modules and 18 of 20 in control logic (bars 85 % and 70 %), and coverage reads 99.5 % of lines and 96.4 % of branches, release 1.4's figures (run r22). The survivors are:
+
+====== ========================= ================================================ ===========================================
+Number File                      Change                                           Answer
+====== ========================= ================================================ ===========================================
+15     encoder.sv:76             ``count_down`` without its reset                 Argued, release 1.0, unit unchanged
+16     template_broadcast.sv:100 ``group_first`` without its reset                Argued, release 1.0, unit unchanged
+97     lane.sv:139               ``sum_valid`` of lane 45 stuck at 1              Refuted by the lane pair proof, a bench miss
+110    backwall_gates.sv:93      ``beam_open`` set on completion                  Proved, release 1.3 (``make s150-proofs``)
+====== ========================= ================================================ ===========================================
+
+The encoder, the template broadcast, the backwall gates and the buffer sets are byte for byte those of release 1.3, whose arguments and proof hold for them.
+
+Survivor 97 is new and is not equivalent. With ``sum_valid`` stuck at 1 the lane's sum clock stays open, so after the last term of a pass its accumulator adds the held product again on every edge, where the peak search expects the accumulators to hold still for LANES cycles from ``pass_done``. The search compares the lanes from ``pass_done`` on and fetches the neighbours of the best lag and lanes 62 and 63 some cycles later, so lane 45 is read with a drifted value whenever the pass's last product is not 0. The locked bench's eleven runs show no difference at the ports, and we have not traced which of their cases' properties hides it (a last template sample of 0, or a best lag away from lane 45). The lane pair proof refutes the mutant with a trace (``make area-proofs-fails``), and it stays listed as a miss of the locked bench.
+
+Not checked
+~~~~~~~~~~~
+
+- The bench is locked, so survivor 97 has no bench test, and no bench run places a peak beside lane 45.
+- The lane pair proof covers one pair and assumes that no sample is -2048 and that both lanes of a pair see the same template sample and accumulate flag. The step to the lane array rests on our reading of lane_array.sv and of the broadcast's taps and the front end's clamp, which no proof here covers.
+- The proof holds ``scan_en`` at 0 and rests on our own latch model of the clock gate cell. It replaces release 1.6's multipliers by the product identity, which is checked in one bounded step from a free state.
+- Mutant draws with seeds 2 and 3 were not run on release 1.6.

@@ -21,19 +21,19 @@ Levers
 
 The slacks are the worst setup of each class at slow on placement estimates with the clock tree, in ns. The base trial lies in release 1.0's core of 3.975 mm², the others in release 1.6's of 3.570 mm², so only the last rows are near 62 %. The variants are:
 
-========== ===================================================================================
-Trial      RTL and synthesis
-========== ===================================================================================
-base       release 1.4's RTL, release 1.2's script
-accumulate release 1.2's single accumulate on the two partial products
+=========== ===================================================================================
+Trial       RTL and synthesis
+=========== ===================================================================================
+base        release 1.4's RTL, release 1.2's script
+accumulate  release 1.2's single accumulate on the two partial products
 product_sum resolved 22-bit product with the single accumulate
-product    resolved product with release 1.3's two sums and select
-select     resolved product, shared leaf, two sums and select
-final_lp   resolved product, shared leaf, single accumulate (area/rtl.patch), release 1.2's script
-select_q   select with the q-only master in synthesis
-final      area/rtl.patch with the q-only master in synthesis (release 1.6)
-goal       final with synthesis's area goal
-========== ===================================================================================
+product     resolved product with release 1.3's two sums and select
+select      resolved product, shared leaf, two sums and select
+final_lp    resolved product, shared leaf, single accumulate (area/rtl.patch), release 1.2's script
+select_q    select with the q-only master in synthesis
+final       area/rtl.patch with the q-only master in synthesis (release 1.6)
+goal        final with synthesis's area goal
+=========== ===================================================================================
 
 - The single accumulate alone grew the netlist by 8,079 um², and the two accumulate forms lie within synthesis's scatter on the resolved product. With every other lever release 1.2's form gave the smallest netlist (final against select_q), so it stays, as the plan asked.
 - The resolved product took 109,499 um² out, most of it in 896 product flip-flops, and the shared leaf 34,241 um² more, in 384 leaf flip-flops and 32 clock gates.
@@ -75,6 +75,42 @@ peak search           1.688             1.621            -0.067
 rest                  6.080             6.002            -0.078
 total                 89.358            89.253           -0.105
 ===================== ================= ================ ========
+
+Path classes
+------------
+
+The worst setup path of every class at slow on placement estimates with the clock tree, the base trial in release 1.0's outline against release 1.6 in its own (ns, with release 1.6's hold at slow):
+
+================== ============== ============== =============
+Class              Base setup     1.6 setup      1.6 hold
+================== ============== ============== =============
+all                +0.756         +0.638         +0.121
+echo_read          +1.134         +0.895         +4.630
+fifo_read          +1.025         +0.811         +4.785
+grid_read          +6.669         +6.957         +5.908
+echo_inputs        +2.737         +3.769         +0.121
+fifo_inputs        +3.463         +3.573         +0.246
+grid_inputs        +3.921         +4.396         +0.144
+lane_accumulate    +0.826         +0.662         +0.322
+lane_product       +1.076         +0.650         +0.344
+template_leaf      +1.207         +0.650         +0.308
+sample_stream      +5.741         +5.047         +0.329
+template_broadcast +5.007         +4.621         +0.320
+gs_ready           +0.756         +0.915         +0.409
+bf_inputs          +1.476         +1.697         +0.606
+event_outputs      +2.925         +1.713         +0.395
+grid_outputs       +2.638         +2.531         +0.323
+axi_inputs         +3.236         +3.606         +0.310
+axi_outputs        +4.971         +6.421         +0.392
+gate_enables       +2.543         +2.625         +0.683
+event_hop_west     +3.691         +3.780         +0.794
+event_hop_east     +5.402         +5.013         +0.406
+clk_to_pclk        +5.161         +4.791         +0.528
+pclk_to_clk        +2.783         +3.054         +0.380
+reset_trees        +1.746         +1.294         +0.620
+================== ============== ============== =============
+
+The lane classes lose 0.2 to 0.6 ns to the one-stage product, whose template leaf now feeds two lanes' multipliers, and keep +0.65 ns, the worst of the design. ``gs_ready`` gains 0.16 ns, the event outputs lose 1.2 ns and keep +1.7 ns, and every long-axis class (the sample stream, the broadcast and both event hops) keeps over 3.7 ns.
 
 Outline and floorplan
 ---------------------

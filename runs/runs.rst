@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 on are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan.
+One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %.
 
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 Run   Commit     Lanes Stage     WNS (ns)  TNS (ns)  Hold (ns)      Overflow DRC   Cell area   Util.
@@ -26,6 +26,8 @@ r17   acc9801    64    release   +0.057    0         +0.099         0        0  
 r18   2b17ce5    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 r19   c81ae06    64    sign-off  +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 r20   98d4d2f    64    release   +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
+r21   ad213fe    64    placement +0.638    0         met (ideal)    0        n/a   1.39 mm2    63.3 %
+r22   ad213fe    64    sign-off  +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -50,3 +52,5 @@ Records:
 - r18_band256_trial_and_outline.rst: release 1.5's trial synthesis, trial outline and its power against release 1.2 by unit and category, the outline fixed at the RTL freeze, the floorplan judged at placement (density, congestion, worst path of each class) and the first layout's sign-off groups.
 - r19_band256_signoff.rst: release 1.5's recorded sign-off (SIGNOFF PASS, 90.80 mW), its timing by mode and corner, transition, clock pins, IR drop, power by unit against release 1.2, cells and spares.
 - r20_release_1v5.rst: the release run of all six releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.5's steps, first in fixed streams and then with shared claims.
+- r21_area_trial_and_outline.rst: release 1.6's trial: release 1.4's RTL at 130 MHz as the baseline, every lever synthesized and placed with its tree, split by unit and cell class and timed by path class, the baseline's power against release 1.2, and the outline fixed at the RTL freeze with the density and congestion maps.
+- r22_area_signoff.rst: release 1.6's recorded sign-off (SIGNOFF PASS, 69.00 mW), the trunk fixed in the ECO stage after the first run, its timing by mode and corner, transition, clocks, IR drop, cells, mutant survivors and power by unit against the baseline.
