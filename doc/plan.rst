@@ -481,7 +481,7 @@ Area goal in synthesis                              1,322,297    0         +0.65
 Slacks are the worst setup of the lane product class at slow on placement estimates with the clock tree. The remaining variants tell the single accumulate apart from release 1.3's two sums and select: on the resolved product it saves 3,161 um² (1,360,956 against 1,364,117), with the shared leaf it costs 485 um², and with the q-only master in synthesis it saves 12,116 um² (1,322,297 against 1,334,413). Release 1.3's form had been chosen for 150 MHz, and at 130 MHz the two forms lie within synthesis's own scatter of a few thousand um², so release 1.6 keeps release 1.2's form, which gives the smallest netlist with the other levers.
 
 - The resolved product takes 14 of the 36 product bits out of each lane and one of the two final adders. Its 12 x 12 multiply and final add share one stage, which kept +0.650 ns at placement and +0.53 ns routed at slow.
-- The shared leaf removes 12 flip-flops and a clock gate from every pair. Its register drives both lanes' multipliers, and no net of the class comes near the 0.8 ns transition limit at placement or in sign-off's electrical check.
+- The shared leaf removes 12 flip-flops and a clock gate from every pair. Its register drives both lanes' multipliers. Sign-off's electrical check passes, with its worst data transition of 0.763 ns at slow on a hold buffer's input, not on a leaf net (run r22).
 - Under release 1.2's script synthesis reads Q_N of 6,343 of the 10,008 flip-flops, where the inverted output saves an inverter. Allowing the q-only master in synthesis puts every flip-flop on it, and the inverters and logic that it adds back (20,367 um² more buffers and inverters) cost less than the 54,476 um² that the q-only scan twins save.
 - The area goal gave the same netlist byte for byte, because synthesis already trades every spare picosecond for area.
 - The levers reach the target without further units, so the peak search, the converter's divider and the front end are unchanged.
