@@ -28,6 +28,7 @@ r19   c81ae06    64    sign-off  +0.373    0         +0.073         0        0  
 r20   98d4d2f    64    release   +0.373    0         +0.073         0        0     1.65 mm2    65.6 %
 r21   ad213fe    64    placement +0.638    0         met (ideal)    0        n/a   1.39 mm2    63.3 %
 r22   ad213fe    64    sign-off  +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
+r23   5cd413d    64    release   +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -54,3 +55,4 @@ Records:
 - r20_release_1v5.rst: the release run of all six releases from one fresh clone (SIGNOFF PASS each), and the CI dry runs with release 1.5's steps, first in fixed streams and then with shared claims.
 - r21_area_trial_and_outline.rst: release 1.6's trial: release 1.4's RTL at 130 MHz as the baseline, every lever synthesized and placed with its tree, split by unit and cell class and timed by path class, the baseline's power against release 1.2, and the outline fixed at the RTL freeze with the density and congestion maps.
 - r22_area_signoff.rst: release 1.6's recorded sign-off (SIGNOFF PASS, 69.00 mW), the trunk fixed in the ECO stage after the first run, its timing by mode and corner, transition, clocks, IR drop, cells, mutant survivors and power by unit against the baseline.
+- r23_release_1v6.rst: the release run of all seven releases from one fresh clone, releases 1.0 to 1.5 on cf25c4a and release 1.6 with the release bars on 5cd413d (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.6's steps (1,685 s).

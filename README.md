@@ -18,13 +18,13 @@ The picture shows the routed block of release 1.6 (run r22) with its signal and 
 | 1.5 | 98d4d2f (tag v1.5) | deep-band derivative, a new part: release 1.4's function with a band of 256 rows in four 1024x64 grid memories, a grid clear of 1,024 cycles, ID version 4 (0x5643_0440), at 130 MHz, laid out from synthesis in its own outline of 3071.56 x 1535.78 um with release 1.0's pin names, edges and order, 90.8 mW at the workload | `make signoff-band256` |
 | 1.6 | 1d98b21 (tag v1.6) | area-recovered block, a new part: release 1.4's function, testbench and ID (0x5643_0340) at 130 MHz with the lanes paired on one template leaf, one resolved 22-bit product per lane and q-only scan flip-flops, laid out from synthesis in its own outline of 2738.40 x 1369.20 um (3.749 mm2, 9.8 % below 4.155 mm2) with release 1.0's pin names, edges and order, 69.0 mW at the workload | `make signoff-area` |
 
-All six releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of 98d4d2f ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150`, `make signoff-eco2` and `make signoff-band256 SIGNOFF_FLAGS=--release` one after the other in 7,992 s (run r20). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150`, `virden_ctm_eco2` and `virden_ctm_band256`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.5 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.4 are r06's, r08's, r11's, r13's and r16's byte for byte, and release 1.5's is r19's.
+All seven releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of cf25c4a ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150`, `make signoff-eco2` and `make signoff-band256` one after the other in 7,248 s, and the same clone, moved on to 5cd413d, ran `make signoff-area SIGNOFF_FLAGS=--release` in 1,205 s (run r23). Between the two commits nothing that releases 1.0 to 1.5 read changed but one include line of the Makefile. The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150`, `virden_ctm_eco2`, `virden_ctm_band256` and `virden_ctm_area`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.6 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.5 are r06's, r08's, r11's, r13's, r16's and r19's byte for byte, and release 1.6's is r22's.
 
 Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Releases 1.2 and 1.3 are third and fourth trees: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and one in `build/s150/src/` from that with `s150/rtl.patch` and `s150/bench.patch`, and lays each out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` (and then `s150/flow/`) in their place (doc/plan.rst, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from `s150/constraints/`. Release 1.4 is release 1.3's routed database changed in metal: make copies release 1.3's sources into `build/eco2/src/` with the patches of `eco/eco2/`, and the ECO stage of `eco/eco2/` maps the change onto release 1.3's spare cells and splices its wiring into release 1.3's final DEF (doc/integration.rst, Release 1.4). Release 1.5 is a fifth tree: make copies release 1.4's sources into `build/band256/src/` with the patches of `band256/`, and lays the copy out from synthesis in its own outline with the stage scripts of `flow/` and the files of `lp/flow/` and then `band256/flow/` in their place, against `band256/constraints/` (doc/plan.rst, Release 1.5). Release 1.6 is a sixth tree: make copies release 1.4's sources into `build/area/src/` with `area/rtl.patch` alone, synthesizes the copy with the q-only flip-flop allowed and lays it out in its own outline with the files of `lp/flow/` and then `area/flow/` in the place of `flow/`'s, against `area/constraints/` (doc/plan.rst, Release 1.6).
 
 ## Targets and results
 
-Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08, r11 and r14 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, release 1.2's from its recorded run and its release run in r11, and release 1.3's from its recorded run (r13) and its release run in r14. Release 1.4's come from r16, release 1.5's from its recorded run r19, which its release run r20 repeated, and release 1.6's from its recorded run r22.
+Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08, r11 and r14 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, release 1.2's from its recorded run and its release run in r11, and release 1.3's from its recorded run (r13) and its release run in r14. Release 1.4's come from r16, release 1.5's from its recorded run r19, which its release run r20 repeated, and release 1.6's from its recorded run r22, which its release run r23 repeated.
 
 | Target | Requirement | Release 1.0 (r06) | Release 1.1 (r08) | Release 1.2 (r11) | Release 1.3 (r14) | Release 1.4 (r16) | Release 1.5 (r19) | Release 1.6 (r22) | State |
 |---|---|---|---|---|---|---|---|---|---|
@@ -100,7 +100,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check. The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (26 min 38 s on a clean clone, run r20) |
+| `make ci` | the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check; then release 1.6's function checks, coverage, mutants and lane pair proofs, and its flow from synthesis through detailed routing with the same checks. The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (28 min 5 s on a clean clone, run r23) |
 | `make signoff` | release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (`SIGNOFF_FLAGS=--record` or `--release` pass on) |
 | `make signoff-eco1` | release 1.1: builds release 1.0's layout, applies the ECO patches to a copy and synthesizes it, runs the ECO stages on release 1.0's final database, then its whole sign-off, the own scripts on its layout and `make handoff-eco1` |
 | `make signoff-lp` | release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and `make handoff-lp` |
