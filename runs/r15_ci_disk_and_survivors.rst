@@ -72,7 +72,7 @@ Release 1.3 with the new bench
 CI dry run
 ----------
 
-A dry run of 814997f, with all of the above, on a clean clone with ../shared beside it and an empty HOME passed in 1,492 s (393 s of it for release 1.3's steps) and left 13 GB in build/. It built the final DEFs of all four releases byte for byte (2c61a17a..., 33f81c71..., 21c4033e..., 71ac7329...).
+A dry run of 814997f, with all of the above, on a clean clone with an empty HOME passed in 1,492 s (393 s of it for release 1.3's steps) and left 13 GB in build/. It built the final DEFs of all four releases byte for byte (2c61a17a..., 33f81c71..., 21c4033e..., 71ac7329...).
 
 Not checked
 -----------
