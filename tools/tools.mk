@@ -11,6 +11,9 @@ LP_SYNTH_SCRIPT := tools/synth_lp.tcl
 S150_SYNTH_SCRIPT := tools/synth_150.tcl
 AREA_SYNTH_SCRIPT ?= tools/synth_area.tcl
 AREA_GOAL_SYNTH_SCRIPT := tools/synth_area_goal.tcl
+AREA150_SYNTH_SCRIPT ?= tools/synth_area150.tcl
+AREA150_NOMARGIN_SYNTH_SCRIPT := tools/synth_area150_nomargin.tcl
+AREA150_ACCUMULATE_SYNTH_SCRIPT := tools/synth_area150_accumulate.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # LAYOUT
