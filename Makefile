@@ -204,24 +204,25 @@ mutants:
 # CI
 # The source copies are made first. Then two streams run side by side. The layout stream builds
 # the layouts of release 1.0, ECO 1.1, releases 1.2 and 1.3, the ECO of release 1.4 on the layout
-# just built and the layouts of releases 1.5 and 1.6, with their checks. The check stream takes the
+# just built and the layouts of releases 1.5, 1.6 and 1.7, with their checks. The check stream takes the
 # function checks, coverage and mutants of every release with its proofs, the longest first, and the layout
 # stream joins it from the other end of that list once its layouts are done. A step is claimed by
 # making its folder under logs/ci_claims, so each runs once. The check stream takes seven jobs and
 # the layout tool eight threads, the machine's cores. Each step's wall time goes to
 # logs/ci_times_STREAM.txt, and a step that fails stops its stream and fails the run.
 CHECK_JOBS ?= $(THREADS)
-CI_SOURCES := eco1-source lp-source s150-source eco2-source band256-source area-source
+CI_SOURCES := eco1-source lp-source s150-source eco2-source band256-source area-source area150-source
 CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-route equivalence \
   eco1-layout eco1-timing eco1-check-route eco1-equivalence \
   lp-layout lp-timing lp-check-route lp-equivalence lp-spares \
   s150-layout s150-timing s150-check-route s150-equivalence s150-spares \
   eco2-layout eco2-timing eco2-check-route eco2-equivalence eco2-report eco2-report-fails eco2-spares \
   band256-layout band256-check-floorplan band256-early band256-timing band256-check-route band256-equivalence \
-  band256-spares area-layout area-check-floorplan area-early area-timing area-check-route area-equivalence area-spares
-CI_CHECKS := mutants eco1-mutants lp-mutants s150-mutants eco2-mutants band256-mutants area-mutants ci-proofs \
-  function eco1-function lp-function s150-function eco2-function band256-function area-function eco2-hand-mutants \
-  band256-hand-mutants
+  band256-spares area-layout area-check-floorplan area-early area-timing area-check-route area-equivalence area-spares \
+  area150-layout area150-check-floorplan area150-early area150-timing area150-check-route area150-equivalence area150-spares
+CI_CHECKS := mutants eco1-mutants lp-mutants s150-mutants eco2-mutants band256-mutants area-mutants area150-mutants \
+  ci-proofs function eco1-function lp-function s150-function eco2-function band256-function area-function \
+  area150-function ci-cycles eco2-hand-mutants band256-hand-mutants
 CI_CLAIMS := $(FLOW_DIR)/logs/ci_claims
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 ci_stream = for step in $(2); do \
@@ -250,6 +251,14 @@ ci-proofs:
 	$(MAKE) --no-print-directory s150-proofs-fails
 	$(MAKE) --no-print-directory area-proofs
 	$(MAKE) --no-print-directory area-proofs-fails
+	$(MAKE) --no-print-directory area150-proofs
+	$(MAKE) --no-print-directory area150-proofs-fails
+
+# The cycle comparison and its failing copy share a folder, so CI runs them as one step.
+.PHONY: ci-cycles
+ci-cycles:
+	$(MAKE) --no-print-directory area150-cycles
+	$(MAKE) --no-print-directory area150-cycles-fails
 
 # SIGN-OFF
 # The whole run reads both modes from the configuration. The project's own sign-off scripts are
@@ -355,3 +364,6 @@ include tests/proofs/proofs.mk
 include band256/band256.mk
 include area/area.mk
 include tests/proofs/area_proofs.mk
+include area150/area150.mk
+include tests/proofs/area150_proofs.mk
+include tests/cycles/cycles.mk
