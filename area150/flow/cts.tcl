@@ -231,7 +231,7 @@ if {$operand_clock_lead > 0} {
 # The leaves are compared by their late arrivals, so the mean is taken over late arrivals too. The
 # constraints' mean lies midway between early and late, about 0.1 ns below it.
 set mean [expr {[tcl::mathop::+ {*}[lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]] \
-  / [llength [all_registers -clock clk -clock_pins]]}]
+  / [llength [all_registers -clock clk -clock_pins]] - $port_clock_offset}]
 set leaves [dict create]
 foreach pattern $port_registers {
   foreach pin [get_pins -quiet $pattern/CLK] {
@@ -311,9 +311,9 @@ report_cts
 # loaded, read them under the margin, and the padding that repair put in took 0.53 ns of their
 # setup at slow, where they are the tightest port class.
 proc ready_cone_touch {flag} {
-  foreach net [get_nets -quiet -of_objects [all_fanout -from [get_ports gs_ready] -flat -pins]] {
-    [sta::sta_to_db_net $net] setDoNotTouch $flag
-  }
+  set nets [get_nets -quiet -of_objects [get_fanout -from [get_ports gs_ready] -flat]]
+  if {![llength $nets]} { error "gs_ready reaches no net" }
+  if {$flag} { set_dont_touch $nets } else { unset_dont_touch $nets }
 }
 
 # PORT BUDGETS
@@ -337,16 +337,18 @@ proc reset_tree_touch {flag} {
     }]
     if {[llength $selects] != 1} { error "reset tree: [llength $selects] reset selects in $source" }
     set nets [list [[[lindex $selects 0] findITerm X] getNet]]
+    set cells {}
     for {set index 0} {$index < [llength $nets]} {incr index} {
-      set net [lindex $nets $index]
-      $net setDoNotTouch $flag
-      foreach term [$net getITerms] {
+      foreach term [[lindex $nets $index] getITerms] {
         set inst [$term getInst]
         if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        $inst setDoNotTouch $flag
+        lappend cells $inst
         lappend nets [[$inst findITerm X] getNet]
       }
     }
+    set objects [concat [get_cells [lmap inst $cells { escaped [$inst getName] }]] \
+      [get_nets [lmap net $nets { escaped [$net getName] }]]]
+    if {$flag} { set_dont_touch $objects } else { unset_dont_touch $objects }
   }
 }
 

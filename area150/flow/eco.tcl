@@ -29,9 +29,9 @@ proc eco_figures {spef} {
 # loaded, read them under the margin, and the padding that repair put in took 0.53 ns of their
 # setup at slow, where they are the tightest port class.
 proc ready_cone_touch {flag} {
-  foreach net [get_nets -quiet -of_objects [all_fanout -from [get_ports gs_ready] -flat -pins]] {
-    [sta::sta_to_db_net $net] setDoNotTouch $flag
-  }
+  set nets [get_nets -quiet -of_objects [get_fanout -from [get_ports gs_ready] -flat]]
+  if {![llength $nets]} { error "gs_ready reaches no net" }
+  if {$flag} { set_dont_touch $nets } else { unset_dont_touch $nets }
 }
 
 proc masters_now {} {

@@ -111,7 +111,9 @@ proc reset_tree_touch {flag} {
   global reset_sources
   foreach source $reset_sources {
     lassign [reset_tree_parts $source] select buffers nets terms
-    foreach object [concat $buffers $nets] { $object setDoNotTouch $flag }
+    set objects [concat [get_cells [lmap inst $buffers { string map {[ \\[ ] \\]} [$inst getName] }]] \
+      [get_nets [lmap net $nets { string map {[ \\[ ] \\]} [$net getName] }]]]
+    if {$flag} { set_dont_touch $objects } else { unset_dont_touch $objects }
   }
 }
 

@@ -56,7 +56,8 @@ set macro_clock_buffer sg13g2_buf_8
 set port_registers {u_front_end.input_* u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken* u_event_output.ev_*}
 set port_lead_buffer sg13g2_buf_16
 set port_group 8                    ;# leaves under one lead buffer
-set port_clock_window 0.04             ;# ns at placement, since routing moved leaves up to 0.03 ns later
+set port_clock_window 0.08
+set port_clock_offset 0.0           ;# ns ahead of the mean at placement
 set port_buffer sg13g2_buf_4
 set port_step 0.12                  ;# ns, about one such buffer at the slow corner
 set port_buffer_delay 0.2           ;# ns of a leaf buffer and its wire
