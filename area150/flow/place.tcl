@@ -69,7 +69,7 @@ proc reset_tree_node {loads parent prefix} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$leaf ? $reset_leaf_buffer : $reset_buffer}]] $name]
   $inst setLocation {*}[centre_of_loads $loads]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $parent
   [$inst findITerm X] connect $net
   if {$leaf} {
