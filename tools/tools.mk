@@ -13,7 +13,7 @@ AREA_SYNTH_SCRIPT ?= tools/synth_area.tcl
 AREA_GOAL_SYNTH_SCRIPT := tools/synth_area_goal.tcl
 AREA150_SYNTH_SCRIPT ?= tools/synth_area150.tcl
 AREA150_NOMARGIN_SYNTH_SCRIPT := tools/synth_area150_nomargin.tcl
-AREA150_ACCUMULATE_SYNTH_SCRIPT := tools/synth_area150_accumulate.tcl
+AREA150_PRODUCT_SYNTH_SCRIPT := tools/synth_area150_product.tcl
 AREA150_BOTH_SYNTH_SCRIPT := tools/synth_area150_both.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
