@@ -156,7 +156,7 @@ area150-paths: area150-timing
 # Release 1.6's RTL at 150 MHz with the tree's synthesis settings and SRAM clock lead, then each
 # lever added in the plan's order, every variant judged at placement with its clock tree and no
 # setup repair: path classes, floorplan check, area split and the tree stage's own lines.
-AREA150_TRIALS := base nomargin select lead booth accumulate_lead nomargin_lead final
+AREA150_TRIALS := base nomargin select lead booth product_lead nomargin_lead final
 area150_trial_plain := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_BOTH_SYNTH_SCRIPT)
 area150_trial_base := $(area150_trial_plain) AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0; set operand_clock_lead 0'
 area150_trial_nomargin := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_NOMARGIN_SYNTH_SCRIPT) \
@@ -166,7 +166,7 @@ area150_trial_select := AREA150_PATCHES=area150/trial/select.patch AREA150_SYNTH
 area150_trial_lead := $(area150_trial_plain) AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
 area150_trial_booth := AREA150_PATCHES=area150/trial/booth.patch AREA150_SYNTH_SCRIPT=$(AREA150_BOTH_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
-area150_trial_accumulate_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_ACCUMULATE_SYNTH_SCRIPT) \
+area150_trial_product_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_PRODUCT_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
 area150_trial_nomargin_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_NOMARGIN_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
@@ -187,18 +187,21 @@ area150-trial-%:
 # PORT REGISTER CLOCKS
 # The port registers' latencies against the mean arrival that the port budgets count from, at slow
 # and fast, on the extraction named; the check is also run with a window of 0.01 ns, where it must
-# fail.
+# fail. A miss of the window stops sign-off's own scripts unless signoff/pending lists it.
 AREA150_PORT_REGISTERS := clk {u_front_end.input_* u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken* \
   u_event_output.ev_*} pclk {u_register_block.s_axi_*}
 AREA150_SPEF_DIR ?= $(AREA150_FLOW)/reports
+AREA150_SPEF_PREFIX ?= func_
 area150_port_clocks = SIGNOFF_MODE=func SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(2) LIBS="$(3)" DESIGN_DB=$(AREA150_FINAL).odb \
-  SDC=$(AREA150_SDC_FUNC) RC_SETTINGS=$(RC_SETTINGS) SPEF=$(AREA150_SPEF_DIR)/func_$(1).spef PORT_WINDOW=$(4) \
+  SDC=$(AREA150_SDC_FUNC) RC_SETTINGS=$(RC_SETTINGS) SPEF=$(AREA150_SPEF_DIR)/$(AREA150_SPEF_PREFIX)$(1).spef PORT_WINDOW=$(4) \
   PORT_REGISTERS="$(AREA150_PORT_REGISTERS)" OUT=$(5) $(PNR_RUN) scripts/port_clocks.tcl
 .PHONY: area150-port-clocks area150-port-clocks-fails
 area150-port-clocks: area150-timing
 	mkdir -p $(AREA150_FLOW)/checks
-	$(call area150_port_clocks,$(SLOW_CORNER),slow,$(SLOW_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_slow.txt)
-	$(call area150_port_clocks,$(FAST_CORNER),fast,$(FAST_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_fast.txt)
+	status=0; \
+	$(call area150_port_clocks,$(SLOW_CORNER),slow,$(SLOW_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_slow.txt) || status=1; \
+	$(call area150_port_clocks,$(FAST_CORNER),fast,$(FAST_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_fast.txt) || status=1; \
+	exit $$status
 
 area150-port-clocks-fails: area150-timing
 	mkdir -p $(AREA150_FLOW)/checks
@@ -247,6 +250,12 @@ area150-own-checks:
 	$(MAKE) --no-print-directory area150-spares
 	$(MAKE) --no-print-directory area150-placed-paths
 	$(MAKE) --no-print-directory area150-paths
+	$(MAKE) --no-print-directory area150-port-clocks AREA150_SPEF_DIR=$(AREA150_SIGNOFF_OUT)/parasitics AREA150_SPEF_PREFIX= \
+	  > $(AREA150_DIR)/port_clocks.log 2>&1 || { grep '^FAIL .* port registers more than 0.1 ns from the mean arrival' \
+	  $(AREA150_DIR)/port_clocks.log && grep -q '^release_1v7_port_registers ' signoff/pending; } \
+	  || { tail -20 $(AREA150_DIR)/port_clocks.log; exit 1; }
+	grep -E '^(clk|pclk): ' $(AREA150_DIR)/port_clocks.log
+	$(MAKE) --no-print-directory area150-port-clocks-fails AREA150_SPEF_DIR=$(AREA150_SIGNOFF_OUT)/parasitics AREA150_SPEF_PREFIX=
 
 # POWER
 # Sign-off's workload power split by unit, category and clock gate, and the idle run beside it

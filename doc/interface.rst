@@ -5,6 +5,8 @@ VIRDEN-CTM takes beamformed A-scans on its west edge, finds the interface echo o
 
 Release 1.6, the area-recovered block for a smaller die, has release 1.4's interface at every port and register, with ID 0x5643_0340, and every statement below for release 1.4 holds for it. Its pins keep release 1.0's names, edges, layers and order in an outline of its own.
 
+Release 1.7, the 150 MHz grade of release 1.6, has release 1.4's interface and ID (0x5643_0340) with clk at 150 MHz (6.666 ns) and pclk at 75 MHz (13.332 ns), in release 1.6's outline with every pin at release 1.6's place. Cycle counts at the ports are release 1.6's, so a beam takes 768 clk cycles (5.12 us) and the gate event leaves exactly 5 cycles after its sample. The port budgets in ns are release 1.0's.
+
 Ports
 -----
 
