@@ -52,12 +52,14 @@ set_timing_derate -late -cell_delay [expr {1.1235 * 1.05}]
 # and layout adds a buffer tree for its fan-out, so synthesis budgets it later than sign-off.
 set_input_delay -clock clk -max 4.2 [get_ports gs_ready]
 
-# The lane accumulators lose the skew between gated stage clocks in layout. The margin on the
-# product registers as well took the floorplan to 62.52 %, over release 1.7's 62.5 %, and the
-# product stage takes the operand clock lead instead. Every bit of both lags of the 32 pairs must
-# match, or the margin is lost without a word.
+# Release 1.3's path margin on the lane accumulators, and now the product registers, is matched on
+# the pair hierarchy and counted, but the release takes none. With both margins the floorplan read
+# 62.52 %, over release 1.7's 62.5 %, with the product margin alone 62.73 %, and the layout with the
+# accumulator margin alone lost its port register clocks, while the operand clock lead and repair
+# close the lanes without one. Every bit of both lags of the 32 pairs must match, or a margin is lost
+# without a word.
 set lane_margin [expr {[info exists env(LANE_MARGIN)] ? $env(LANE_MARGIN) : 0.4}]
-set margin_registers [expr {[info exists env(LANE_MARGIN_REGISTERS)] ? $env(LANE_MARGIN_REGISTERS) : {accumulator}}]
+set margin_registers [expr {[info exists env(LANE_MARGIN_REGISTERS)] ? $env(LANE_MARGIN_REGISTERS) : {}}]
 foreach {register bits} {accumulator 28 product 22} {
   set cells [get_cells -hierarchical *u_pair.u_*.${register}*]
   if {[llength $cells] != 64 * $bits} { error "path margin: [llength $cells] $register registers matched, not [expr {64 * $bits}]" }
