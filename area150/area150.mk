@@ -156,11 +156,10 @@ area150-paths: area150-timing
 # Release 1.6's RTL at 150 MHz with the tree's synthesis settings and SRAM clock lead, then each
 # lever added in the plan's order, every variant judged at placement with its clock tree and no
 # setup repair: path classes, floorplan check, area split and the tree stage's own lines.
-AREA150_TRIALS := base nomargin select lead booth product_lead nomargin_lead final
+AREA150_TRIALS := base nomargin select lead booth product_lead accumulate_lead final
 area150_trial_plain := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_BOTH_SYNTH_SCRIPT)
 area150_trial_base := $(area150_trial_plain) AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0; set operand_clock_lead 0'
-area150_trial_nomargin := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_NOMARGIN_SYNTH_SCRIPT) \
-  AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0; set operand_clock_lead 0'
+area150_trial_nomargin := AREA150_PATCHES= AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0; set operand_clock_lead 0'
 area150_trial_select := AREA150_PATCHES=area150/trial/select.patch AREA150_SYNTH_SCRIPT=$(AREA150_BOTH_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0; set operand_clock_lead 0'
 area150_trial_lead := $(area150_trial_plain) AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
@@ -168,7 +167,7 @@ area150_trial_booth := AREA150_PATCHES=area150/trial/booth.patch AREA150_SYNTH_S
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
 area150_trial_product_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_PRODUCT_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
-area150_trial_nomargin_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_NOMARGIN_SYNTH_SCRIPT) \
+area150_trial_accumulate_lead := AREA150_PATCHES= AREA150_SYNTH_SCRIPT=$(AREA150_ACCUMULATE_SYNTH_SCRIPT) \
   AREA150_SETTINGS='set setup_repair 0; set reset_tree_build 0'
 area150_trial_final := AREA150_SETTINGS='set setup_repair 0'
 .PHONY: area150-trial area150-trial-%
