@@ -171,7 +171,7 @@ puts "eco: $delayed leaves of port registers delayed, against the mean arrival [
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_margin} {
   ready_cone_touch 1
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -192,7 +192,7 @@ if {[dict get $middle setup_slow] < 0 || min([dict get $middle hold_fast], [dict
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   ready_cone_touch 1
   repair_timing -hold -hold_margin $eco_hold_margin
   ready_cone_touch 0
