@@ -208,6 +208,21 @@ area150-port-clocks-fails: area150-timing
 	  > $(AREA150_FLOW)/checks/port_clocks_tight.log; then echo "port clock check passed a window of 0.01 ns"; exit 1; fi
 	grep '^FAIL .* port registers more than 0.01 ns from the mean arrival' $(AREA150_FLOW)/checks/port_clocks_tight.log
 
+# Sign-off's workload power on the base variant laid out to the end, with setup repair, split by
+# unit and category
+AREA150_TRIAL_POWER := build/area150_trial/base_power
+.PHONY: area150-trial-power
+area150-trial-power:
+	mkdir -p build/area150_trial
+	$(MAKE) --no-print-directory area150-layout AREA150_DIR=$(AREA150_TRIAL_POWER) $(area150_trial_plain) \
+	  AREA150_SETTINGS='set reset_tree_build 0; set operand_clock_lead 0' > $(AREA150_TRIAL_POWER).log 2>&1 \
+	  || { tail -20 $(AREA150_TRIAL_POWER).log; exit 1; }
+	mkdir -p $(AREA150_TRIAL_POWER)/power
+	sed 's|build/area150/|$(AREA150_TRIAL_POWER)/|g' $(AREA150_CONFIG) > $(AREA150_TRIAL_POWER)/$(TOP)_area150.toml
+	grep -q '^design = "$(AREA150_TRIAL_POWER)/src/design.json"' $(AREA150_TRIAL_POWER)/$(TOP)_area150.toml
+	signoff run $(AREA150_TRIAL_POWER)/$(TOP)_area150.toml --only power --out $(AREA150_TRIAL_POWER)/power/run -j $(THREADS)
+	$(call power_split,$(AREA150_TRIAL_POWER)/power/run,$(AREA150_TRIAL_POWER)/flow/final.v,$(AREA150_TRIAL_POWER)/power/breakdown.txt)
+
 # FLOORPLAN CHECK
 # The check of release 1.0 with utilization held to 62 % within half a point on the scan-mapped
 # netlist with the spares, whose upper bound is release 1.7's 62.5 %

@@ -57,16 +57,19 @@ def main():
         operand = re.search(r"^operand clock: (\d+) of (\d+) groups moved up their branch, operands ([-\d.]+) to ([-\d.]+) ns",
                             tree, re.M)
         lead = f"{operand.group(3)}..{operand.group(4)}" if operand else "0"
+        spares = folder / "flow" / "reports" / "spares.txt"
+        clusters = len({line.split()[1].rsplit("_", 1)[1] for line in read(spares).splitlines()
+                        if line.startswith("spare ")})
         setup = classes(folder / "flow" / "paths_placed" / "func_slow.txt")
         hold = classes(folder / "flow" / "paths_placed" / "func_fast.txt")
         missing = [name for name in SETUP if name not in setup]
         if missing:
             sys.exit(f"trial table: {trial} lacks {', '.join(missing)}")
-        rows.append([trial, cells, mapped, utilization, margined, sram, lead] + [setup[name][0] for name in SETUP]
+        rows.append([trial, cells, mapped, utilization, margined, sram, clusters, lead] + [setup[name][0] for name in SETUP]
                     + [hold["all"][1]])
 
     # TABLE
-    header = ["trial", "cells", "mapped_um2", "util_%", "margin", "sram", "lead_ns"] + SETUP + ["hold_fast"]
+    header = ["trial", "cells", "mapped_um2", "util_%", "margin", "sram", "spares", "lead_ns"] + SETUP + ["hold_fast"]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     print("  ".join(name.ljust(width) for name, width in zip(header, widths)))
     for row in rows:

@@ -34,6 +34,45 @@ proc ready_cone_touch {flag} {
   if {$flag} { set_dont_touch $nets } else { unset_dont_touch $nets }
 }
 
+# Longest piece of a net's wire on a trunk layer without its non-default rule, in um
+proc longest_off_rule {net} {
+  global trunk_layers
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  lassign [split $trunk_layers -] bottom top
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $bottom] getRoutingLevel]
+  set high [[$tech findLayer $top] getRoutingLevel]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set rule NULL
+  set previous {}
+  set longest 0.0
+  set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  while {1} {
+    set opcode [$decoder next]
+    if {[string is integer -strict $opcode]} { set opcode [lindex $opcodes $opcode] }
+    if {$opcode eq "END_DECODE"} break
+    switch -- $opcode {
+      PATH - JUNCTION - SHORT - VWIRE { set layer [$decoder getLayer]; set rule NULL; set previous {} }
+      RULE { set rule [$decoder getRule] }
+      VIA - TECH_VIA { set layer [$decoder getLayer]; set rule NULL }
+      POINT - POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        set level [$layer getRoutingLevel]
+        if {[llength $previous] && $rule eq "NULL" && $level >= $low && $level <= $high} {
+          set length [expr {(abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])) / double($dbu)}]
+          set longest [expr {max($longest, $length)}]
+        }
+        set previous $point
+      }
+    }
+  }
+  return $longest
+}
+
 proc masters_now {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
@@ -82,19 +121,28 @@ proc place_and_route {changed} {
 
   # TRUNK LAYERS
   # Trunks whose buffers changed were routed again above without a floor, so any that runs below
-  # Metal4 beyond a pin's reach is routed once more from Metal4 up.
+  # Metal4 beyond a pin's reach is routed once more from Metal4 up. So is any that the router drew
+  # at the default width on Metal4 or Metal5 beyond a pin's reach, as it did on six trunks of the
+  # first routing.
+  # A trunk still off the rule after one pass is routed again alone, up to three passes.
   set trunk_bottom [lindex [split $trunk_layers -] 0]
-  set low {}
-  foreach net [clock_trunks] {
-    if {[longest_below $net $trunk_bottom] > $pin_reach} { lappend low $net }
-  }
-  if {[llength $low]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set low {}
+    foreach net [clock_trunks] {
+      if {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach} { lappend low $net }
+    }
+    if {![llength $low]} break
     foreach net $low { odb::dbWire_destroy [$net getWire] }
     detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "eco: pass $pass, [llength $low] trunk nets routed again from $trunk_bottom up"
   }
   set longest 0.0
-  foreach net [clock_trunks] { set longest [expr {max($longest, [longest_below $net $trunk_bottom])}] }
-  puts [format "eco: %d trunk nets routed again from %s up, longest piece below %.2f um" [llength $low] $trunk_bottom $longest]
+  set narrow 0.0
+  foreach net [clock_trunks] {
+    set longest [expr {max($longest, [longest_below $net $trunk_bottom])}]
+    set narrow [expr {max($narrow, [longest_off_rule $net])}]
+  }
+  puts [format "eco: trunks' longest piece below %s %.2f um, off the rule on %s %.2f um" $trunk_bottom $longest $trunk_layers $narrow]
   return [dict keys $touched]
 }
 
