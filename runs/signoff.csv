@@ -47,6 +47,22 @@ virden_ctm_area,setup_slack_ns,0.526335
 virden_ctm_area,synth_cells,82895
 virden_ctm_area,timed_endpoints,45833
 virden_ctm_area,wire_length_um,4.42007e+06
+virden_ctm_area150,bench_beam_cycles,768
+virden_ctm_area150,bench_event_latency_cycles,5
+virden_ctm_area150,cell_area_um2,1.50438e+06
+virden_ctm_area150,core_area_um2,3.56956e+06
+virden_ctm_area150,die_area_um2,3.74942e+06
+virden_ctm_area150,excepted_endpoints,5058
+virden_ctm_area150,exceptions,14
+virden_ctm_area150,hold_slack_ns,0.098764
+virden_ctm_area150,max_delays_ns,6.666
+virden_ctm_area150,multicycles,3
+virden_ctm_area150,period_ns,6.666
+virden_ctm_area150,power_mw,80.8448
+virden_ctm_area150,setup_slack_ns,0.082586
+virden_ctm_area150,synth_cells,86508
+virden_ctm_area150,timed_endpoints,45833
+virden_ctm_area150,wire_length_um,4.77899e+06
 virden_ctm_band256,bench_beam_cycles,768
 virden_ctm_band256,bench_event_latency_cycles,5
 virden_ctm_band256,cell_area_um2,1.64619e+06
