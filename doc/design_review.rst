@@ -364,3 +364,49 @@ These cases were found in the plan of release 1.6, the area-recovered block, bef
      - The figures are corrected in the plan, and the peak search is named among the further units.
      - The placed path classes of every trial variant and the floorplan check (run r21)
      - fixed
+
+Release 1.7
+-----------
+
+These cases were found in the plan of release 1.7, the 150 MHz grade of release 1.6, before its scripts or layout were written. Each fix is in the plan and in area150/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Outcome
+   * - B1
+     - high
+     - The tree as first planned synthesizes with release 1.6's script alone and lays out with ``lp/flow/`` and ``area/flow/`` only. That drops release 1.3's 150 MHz synthesis settings and its clock tree and ECO stages, which build the SRAM clock lead and the port register leaves. Release 1.3's margin pattern ``*u_lane.accumulator*`` matches nothing under ``lane_pair``, and release 1.3's settings taken whole would restore the 160 um spare pitch.
+     - tools/synth_area150.tcl is release 1.6's script with the late derate 5 % over sign-off's, ``gs_ready`` at 4.2 ns and the lane path margins on patterns of the pair hierarchy, whose matches it counts and requires (1,792 accumulator and 1,408 product bits). area150/flow/ carries release 1.3's clock tree and ECO stages with release 1.6's 150 um spare pitch.
+     - The judge layouts of ``make area150-trial`` with the margin lines of each synthesis log, 12 of 12 SRAM clock pins moved, and the spare check at 102 clusters (runs r24 and r25)
+     - fixed. Both margins overran 62.5 % on the floorplan, so the release keeps the derate and the ``gs_ready`` budget and takes no lane margin (run r24)
+   * - B2
+     - high
+     - Routing was to start at +0.15 ns placed on every class. The records give each class its own routing loss, and release 1.6's routed reset recovery of +0.942 ns reads about -0.08 ns at 6.666 ns.
+     - Each class takes its own allowance. The reset trees are rebuilt at placement as trees of clusters by place under a synchronizer moved to the centre of its loads, and kept out of setup repair and power recovery, which keeps the reset exit at edge R + 2. One trial was routed and read on sign-off's extraction before the RTL and synthesis were fixed.
+     - Sign-off's slack and electrical checks on the routed trial, and the reset classes in func and shift on the release's layout (runs r24 and r25)
+     - fixed
+   * - B3
+     - high
+     - The 0.93 points of utilization were charged with every buffer, upsized cell and hold fix, but the floorplan check counts the scan-mapped netlist before placement and the spares only. On that basis the planned levers overrun it.
+     - The 0.93 points hold the RTL and synthesis growth only, judged by the floorplan check on every trial variant. Layout growth is judged by the density map and the routed utilization.
+     - The floorplan check on each trial variant (run r24), on the release's layout and in CI
+     - fixed
+   * - B4
+     - medium
+     - The product stage has two operands, the pair's template leaf and the lane's search sample. An earlier leaf clock, leaf copies or a recoder ahead of the leaf leave the search sample's path unchanged.
+     - The path class is split by start point (``product_from_leaf``, ``product_from_sample``). The planned clock lead goes to both operands (the leaf through its clock gate, and every search sample), and the broadcast and the sample stream pay it.
+     - The split classes of every trial variant and of the release's layout, with hold at fast on both operand paths (runs r24 and r25)
+     - fixed
+   * - B5
+     - medium
+     - Release 1.6's pair proof cuts both multipliers at the whole product and checks the product identity from the 12-bit leaf, so with a recoder ahead of the leaf it would cut out the logic that changed. The proof also took the front end's clamp and equal broadcast taps as unproved assumptions.
+     - The recoder was measured at trial and not taken, so release 1.7's lane is release 1.6's and its pair proof stands. The clamp of every gained sample to +/-2047 and the equal taps of both lanes of every pair get proofs of their own, each refuting its mutants.
+     - ``make area150-proofs`` and ``make area150-proofs-fails`` in CI
+     - fixed for the clamp and taps; no recoder proof, since no recoder is used

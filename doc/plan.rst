@@ -549,3 +549,85 @@ Power
 ~~~~~
 
 The bar is release 1.2's 100.0 mW at the typical corner on the workload. Release 1.4's RTL in the trial reads 89.25 mW (run r21), and release 1.6 reads 69.0 mW (run r22). Fewer and smaller flip-flops take most of it: the lanes' product registers lose 14 bits each and switch on every multiply, and the q-only master has no inverted output to drive.
+
+Release 1.7
+-----------
+
+Release 1.7 is the 150 MHz grade of release 1.6 for the next chip revision: clk 6.666 ns and pclk 13.332 ns in func, 40 ns in shift, with release 1.3's derates, uncertainties and port budgets in ns. It keeps release 1.6's die of 2738.40 x 1369.20 um and every pin at release 1.6's place, edge, layer and order, so a chip laid out for release 1.6 takes it unchanged. The function is release 1.6's, bit for bit and cycle for cycle at every port, with ID 0x5643_0340, the gate event at exactly 5 cycles, the lane's two stages and 768 cycles a beam (5.12 us). LANES, every unit, width and SRAM, full scan, the RTL's clock gates, the q-only flip-flops and at least 102 spare clusters stay. Utilization on the floorplan check must stay at or under 62.5 %, and power at or under 88.0 mW on the workload at 150 MHz.
+
+Sources
+~~~~~~~
+
+Release 1.7 is a seventh tree, built by area150/area150.mk:
+
+- Its RTL is release 1.6's copy (build/area/src) in build/area150/src. The tree applies area150/rtl.patch where it has one, and it has none: no RTL lever measured at trial paid for its area (below), so release 1.7's RTL is release 1.6's. The model, cases and testbench are release 1.4's, locked, and the design description sets every run at 6.666 ns.
+- Synthesis uses tools/synth_area150.tcl, release 1.6's script with release 1.3's 150 MHz settings: the late cell derate 5 % over sign-off's and ``gs_ready`` budgeted at 4.2 ns. Release 1.3's 0.4 ns path margin is matched on the pair hierarchy (``*u_pair.u_*.accumulator*`` and ``*u_pair.u_*.product*``, which must match 1,792 and 1,408 bits), but the release sets it on neither, because of the area limit.
+- The constraints in area150/constraints/ are release 1.6's with the 150 MHz clocks, and every constraint taken from the period follows it: the asynchronous inputs' bound of 6.666 ns in both modes, and the grid read's two-cycle path.
+- The layout runs the stage scripts of flow/ with the files of lp/flow/, area/flow/ and then area150/flow/ in their place. area150/flow/ holds release 1.3's clock tree and ECO stages, with release 1.6's 150 um spare pitch, the operand clock lead, the reset trees and the hold rules below.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 6.666 ns every class of release 1.6 loses about 1.03 ns against 7.692 ns. The records give each class its own routing loss: 0.11 ns on release 1.6's worst path, 0.35 ns on its reset trees, 0.33 ns on ``gs_ready`` and 0.65 ns on ``bf_*`` in release 1.3's first layout, and 0.47 to 0.51 ns on the worst paths of releases 1.2 and 1.3. The lane and SRAM classes were to reach routing with +0.3 ns placed, and the reset and port classes with +0.5 ns.
+
+The table gives the worst setup of each class at slow on placement estimates with the clock tree and no setup repair (``make area150-trial``, run r24), and on the release's routed layout with the flow's extraction after the ECO stage (run r25).
+
+=================== ============== ============== ============== ============== =================
+Class               r21, 7.692 ns  Base, placed   Release,       Release,       Routing allowance
+                                                  placed         routed
+=================== ============== ============== ============== ============== =================
+lane_accumulate     +0.662         +0.485         +0.243         +0.625             0.11 to 0.5 ns
+product_from_leaf   +0.650         +0.305         -0.010         +0.190             0.11 to 0.5 ns
+product_from_sample (not split)    +0.335         +0.362         +0.342             0.11 to 0.5 ns
+echo_read           +0.895         +0.705         +0.642         +0.698             0.11 ns
+fifo_read           +0.811         +0.620         +0.548         +0.674             0.11 ns
+gs_ready            +0.915         -0.105         -0.400         +0.125             0.33 ns
+bf_inputs           +1.697         +0.019         +0.483         +0.217             0.65 ns
+reset_trees         +1.294         +0.633         +0.754         +2.286             0.35 ns
+=================== ============== ============== ============== ============== =================
+
+No variant within 62.5 % reached the planned placed margins without setup repair: the template leaf's path and ``gs_ready`` stay below them. The layout with setup repair was therefore routed and read on sign-off's extraction before the synthesis settings were fixed, where every class met (run r24), and the release's layout is judged on its routed figures. There every class meets, the least being ``gs_ready`` (+0.125 ns) and the leaf's path (+0.190 ns), and sign-off reads +0.083 ns at slow in func, +2.106 ns in shift (the resets' recovery from ``rst_n`` included) and +0.099 ns of hold at fast (run r25). The reset trees keep +2.286 ns of recovery in func and +2.239 ns in shift on the flow's extraction, against the +0.15 ns asked. Every long-axis class keeps over 2.5 ns.
+
+Area budget
+~~~~~~~~~~~
+
+The floorplan check counts the scan-mapped netlist on the floorplan and the 816 spare and tie cells (7,403 um²) over the core of 3,569,560 um² with the macros (868,149 um²). Release 1.6 reads 61.57 % (1,322,297 um²), so 62.5 % leaves 33,165 um² for RTL and synthesis growth. Buffers, sizing and hold cells that layout adds are not in that figure and are judged by the density map and the routed utilization.
+
+Release 1.6's RTL under release 1.3's three settings grew by 33,724 um² to 62.52 %, 31,175 um² of it in the lane array. The derate and the ``gs_ready`` budget alone took 28,437 um² (62.37 %), and the two lane margins the other 5,287 um². Synthesis draws its cells anew for any change of its script, so the single margins do not add: the product margin alone read 62.73 % and the accumulator margin alone 62.45 %.
+
+Levers
+~~~~~~
+
+Each lever was measured on a cumulative variant in the plan's order, judged at placement with its clock tree (run r24). Changes are against the base variant, release 1.6's RTL with release 1.3's three settings and the SRAM clock lead.
+
+=========================== =========== ============ =========== =========== ===========================
+Variant                     Cells (um²) Floorplan    Accumulate  Leaf path   Sample path
+=========================== =========== ============ =========== =========== ===========================
+Base                        1,356,021   62.52 %      +0.485      +0.305      +0.335
+End-select accumulate       1,368,310   62.86 %      +0.417      +0.249      +0.386
+Operand clock lead          1,356,021   62.52 %      +0.519      +0.274      +0.548
+Booth recoder ahead of leaf 1,378,570   63.15 %      +0.653      -0.002      +0.223
+No lane margin              1,350,734   62.37 %      +0.288      +0.041      +0.198
+Release: no margin, lead    1,350,734   62.37 %      +0.243      -0.010      +0.362
+=========================== =========== ============ =========== =========== ===========================
+
+- The end-select accumulate adds 12,289 um² and gives no placed gain on the accumulate, within the placer's scatter of about 0.1 ns. It is not taken.
+- The operand clock lead costs no area on the floorplan check. It gives the search samples 0.21 ns, but the leaf through its clock gate gains little, because the lead buffers may not hang on a clock gate's own output net, which could not drive them. The operands reach -0.01 to 0.35 ns of lead against the planned 0.5 ns.
+- The Booth recoder widens the leaf to 18 bits (192 flip-flops) and adds 22,549 um², and the leaf path loses 0.3 ns at placement, since each lane's partial products now select on the leaf's digits. It is not taken, so release 1.7 needs no recoder proof.
+- Synthesis's lane margins give the accumulate 0.2 ns and the product paths 0.14 to 0.26 ns at placement for 5,287 um², but with them the floorplan reads 62.52 %. With the accumulator margin alone (62.45 %) the layout's port register raise put an input register 0.68 ns after the mean clock arrival, which sign-off's port skew check failed. The release takes no margin. Setup repair and the ECO stage close the lanes on the routed layout.
+- Sizing and buffering come from the flow's repair only, on paths that fail. The ECO stage repairs setup to a margin of 0.1 ns on its extraction, because sign-off read a ``bf_*`` input path 0.08 ns below it.
+- No area was taken from the peak search, the divider or the front end, because the release's netlist lies under the limit.
+
+Clocking
+~~~~~~~~
+
+- SRAM clock lead. Release 1.3's lead buffers hang each SRAM's clock pin 0.5 ns ahead of its read captures at slow on placement estimates, and 12 of 12 clock pins move up their branch.
+- Operand clock lead. The pair's template leaf, through its clock gate, and both lanes' search samples are hung 0.5 ns ahead of the pair's product registers, a leaf net at a time, through ``sg13g2_buf_4`` lead buffers, and delay buffers trim any that end early. A lead buffer hangs only on a net that a tree buffer drives. Tree buffers left without loads are then removed, branch by branch.
+- Port registers. The west input registers, the link's skid and output registers and the event outputs are held to the mean clk arrival as in release 1.3, compared by their late arrivals against the mean of late arrivals. The tree stage holds them within 0.08 ns on placement estimates, and the ECO stage delays any leaf that routing left over 0.08 ns early. scripts/port_clocks.tcl reads every port register's latency against the constraints' own mean at slow and fast.
+- Reset trees. Release 1.6's reset nets were buffered by repair in placement order, 27 buffers in a row from the synchronizer to the far lanes, about -0.08 ns of recovery at 6.666 ns. Each synchronized reset is now rebuilt at placement: the synchronizer's cells move to the centre of the reset's loads, and a tree of ``sg13g2_buf_8`` clusters with ``sg13g2_buf_4`` leaves, at most eight loads each, is built by splitting the loads by place. The tree is kept out of setup repair and power recovery. The synchronizer keeps its two stages, so the domain leaves reset at edge R + 2.
+- Hold. Repair keeps the ``gs_ready`` cone out of hold padding, because padding there took 0.53 ns of its setup at slow in one layout while sign-off gave it +0.4 ns of hold at fast.
+
+Power
+~~~~~
+
+The bar is 88.0 mW at the typical corner on the workload run at 150 MHz: release 1.6's 69.00 mW scaled to 150 MHz is 79.6 mW, and 8.4 mW (10.6 %) is left for what timing adds. The base variant of the trial, laid out with setup repair, reads 80.64 mW (run r24), and release 1.7 reads 80.85 mW, with 13.89 mW idle (run r25). The lane array takes 59.1 % of it (47.79 mW) and the clock network 18.1 % (14.66 mW), near release 1.6's shares at 130 MHz. Note that 79.6 mW and 10 % make 87.6 mW, so the bar's 8.4 mW are 10.6 % above the scaled figure, not 10 %.

@@ -882,3 +882,65 @@ Not checked
 - The lane pair proof covers one pair and assumes that no sample is -2048 and that both lanes of a pair see the same template sample and accumulate flag. The step to the lane array rests on our reading of lane_array.sv and of the broadcast's taps and the front end's clamp, which no proof here covers.
 - The proof holds ``scan_en`` at 0 and rests on our own latch model of the clock gate cell. It replaces release 1.6's multipliers by the product identity, which is checked in one bounded step from a free state.
 - Mutant draws with seeds 2 and 3 were not run on release 1.6.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 at 150 MHz in release 1.6's footprint. Its RTL is release 1.6's, since no RTL lever was taken (doc/plan.rst, Release 1.7), so make copies build/area/src to build/area150/src with no patch, and the design description sets every run at 6.666 ns and 13.332 ns. The testbench is release 1.4's, locked. No port, register map entry or cycle count changes, so no case or bench line was added.
+
+The locked bench passes its eleven runs on the RTL at 6.666 ns, and sign-off's gate-level runs pass on the synthesized and routed netlists (run r25). The routed netlist is EQUIVALENT to the RTL (``make area150-equivalence``).
+
+Cycle comparison
+~~~~~~~~~~~~~~~~
+
+``make area150-cycles`` runs every one of the bench's eleven runs twice, at 6.666 ns and 13.332 ns, once on release 1.6's RTL and once on release 1.7's, with a recorder bound to the top (tests/cycles/port_recorder.sv). It writes all 41 ports (330 bits, four-state) at every rising and falling clk edge, after the time step has settled, and compares the two records line by line. A run fails on the first differing row, on a run without ``BENCH PASS``, on a simulator error or time-out, and on a record that is missing, cut short, garbled or of another length. pclk edges fall on clk rising edges, so the pclk ports are in the same rows.
+
+``make area150-cycles-fails`` compares release 1.7 with a copy whose every output leaves through one more clk register (tests/cycles/delay_outputs.patch), on the shortest run, and must fail at a port with a difference in 0 and 1 values.
+
+=========================== ================================================================== =======
+Target                      Result                                                             Time
+=========================== ================================================================== =======
+``make area150-cycles``     11 of 11 runs equal at every port, 708,738 cycles                  24 s
+``make area150-cycles-fails`` fails at cycle 35 on ``s_axi_arready`` (release 1.7 1, delayed 0) 3 s
+=========================== ================================================================== =======
+
+Both run in CI. The comparison was also seen to fail on a cut, empty and header-only record, a record closed early, one flipped bit (cycle 2,500 on ``bf_first``), a renamed port, a garbled line, a log with ``BENCH FAIL``, a cut or missing log and a time-out. The row of the last edge, where the bench stops, is never written on either side, values between edges are not sampled, and one seed and one simulator are used.
+
+Proofs
+~~~~~~
+
+``make area150-proofs`` runs release 1.6's product identity and lane pair proof on release 1.7's copy, and two new proofs of what the pair proof assumed, all on smtbmc with z3:
+
+- Clamp (tests/proofs/area150_clamp.sby). On ``front_end`` with its gates and buffer sets, every input free, k-induction at depth 8: whenever ``window_valid`` is high, ``window_sample`` lies within -2047 to 2047, and every ``capture_data`` word lies in that range in every state. The buffer sets' own protocol checks are left out, because they read ``set_release``, which is free here.
+- Taps (tests/proofs/area150_taps.sby). On ``template_broadcast`` and ``lane_array`` with 64 lanes, wired as correlator.sv wires them, with free inputs: at every pair's ports ``template_in[1]`` equals ``template_in[0]`` and ``accumulate_in[1]`` equals ``accumulate_in[0]``. The first flags are left out, because the pair proof does not assume them equal.
+
+``make area150-proofs-fails`` must refute eight mutants, each on a trace from reset that reaches the named claim, where a failure of the induction step alone does not count.
+
+=================== ================================================================ ============================
+Mutant              Change                                                           Refuted by
+=================== ================================================================ ============================
+``pair_inverted``   the first-term select inverted (``sum_base``)                    an accumulator, step 4
+``pair_dropped``    the sum without its product                                      an accumulator, step 4
+``pair_survivor``   survivor 97 of release 1.6, ``sum_valid`` stuck at 1             the flags at step 2, then an
+                                                                                     accumulator at step 5
+``clamp_removed``   the clamp removed                                                ``window_range``, step 5
+``clamp_lower``     lower bound at -2048                                             ``window_range``, step 5
+``clamp_upper``     upper bound at 2048, which wraps to -2048                        ``window_range``, step 5
+``taps_neighbour``  lane 3's template from lane 4's group                            ``template_taps``, step 0
+``taps_skew``       lane 3's accumulate flag one level early                         ``accumulate_taps``, step 3
+=================== ================================================================ ============================
+
+``make area150-proofs`` took 92 s to 105 s (the product identity 85 s of it), and ``make area150-proofs-fails`` 11 s to 13 s. The targets were seen to fail on a harmless mutant named as a refuted one, on a wrong claim name, on a patch that does not apply and on an undecided product identity (a time-out of 10 s).
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's default draw on release 1.7's RTL catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reads 99.5 % of lines and 96.4 % of branches, release 1.6's figures on release 1.6's RTL (run r25). The survivors are release 1.6's: 15 and 16, argued in release 1.0 on units that are unchanged, 110, proved by release 1.3's proof, and 97 (``sum_valid`` of a lane stuck at 1, lane 45 of the draw), which the lane pair proof refutes on release 1.7's RTL as ``pair_survivor`` above and the locked bench does not see. It stays a listed miss of the locked bench.
+
+Not checked
+~~~~~~~~~~~
+
+- The taps proof copies the correlator's wiring of the two units into its own property file, and runs the broadcast on the free clock, not the correlator's gated clock.
+- The ``taps_neighbour`` difference exists only at power-up, before the first template sample reaches the group registers, so that miswire does no lasting harm.
+- The clamp proof stops at the front end's outputs. The path through the echo buffers and the correlator's read registers to the lane pair, and a read of echo memory that was never written, are not proved.
+- The pair proof still covers one pair and its product identity one bounded step from a free state.

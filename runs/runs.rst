@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %.
+One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %. Release 1.7 keeps that core, where its netlist gives 62.4 %, and its slacks are at 6.666 ns.
 
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 Run   Commit     Lanes Stage     WNS (ns)  TNS (ns)  Hold (ns)      Overflow DRC   Cell area   Util.
@@ -29,6 +29,8 @@ r20   98d4d2f    64    release   +0.373    0         +0.073         0        0  
 r21   ad213fe    64    placement +0.638    0         met (ideal)    0        n/a   1.39 mm2    63.3 %
 r22   ad213fe    64    sign-off  +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
 r23   5cd413d    64    release   +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
+r24   2301916    64    placement -0.400    n/a       +0.103         0        n/a   1.43 mm2    64.4 %
+r25   ed39e01    64    sign-off  +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -56,3 +58,5 @@ Records:
 - r21_area_trial_and_outline.rst: release 1.6's trial: release 1.4's RTL at 130 MHz as the baseline, every lever synthesized and placed with its tree, split by unit and cell class and timed by path class, the baseline's power against release 1.2, and the outline fixed at the RTL freeze with the density and congestion maps.
 - r22_area_signoff.rst: release 1.6's recorded sign-off (SIGNOFF PASS, 69.00 mW), the trunk fixed in the ECO stage after the first run, its timing by mode and corner, transition, clocks, IR drop, cells, mutant survivors and power by unit against the baseline.
 - r23_release_1v6.rst: the release run of all seven releases from one fresh clone, releases 1.0 to 1.5 on cf25c4a and release 1.6 with the release bars on 5cd413d (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.6's steps (1,685 s).
+- r24_area150_trial.rst: release 1.7's trial: release 1.6's RTL at 150 MHz with release 1.3's settings, each lever on a cumulative variant at placement with its floorplan check, the lane margins' area, the base variant's power, and the routed trials that fixed the flow.
+- r25_area150_signoff.rst: release 1.7's recorded sign-off (SIGNOFF PASS, 80.85 mW), its path classes placed and routed, the reset trees, port register clocks, clocks, cells and power.
