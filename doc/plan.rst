@@ -576,14 +576,14 @@ The table gives the worst setup of each class at slow on placement estimates wit
 Class               r21, 7.692 ns  Base, placed   Release,       Release,       Routing allowance
                                                   placed         routed
 =================== ============== ============== ============== ============== =================
-lane_accumulate     +0.662         +0.485         +0.243         +0.625             0.11 to 0.5 ns
-product_from_leaf   +0.650         +0.305         -0.010         +0.190             0.11 to 0.5 ns
-product_from_sample (not split)    +0.335         +0.362         +0.342             0.11 to 0.5 ns
-echo_read           +0.895         +0.705         +0.642         +0.698             0.11 ns
-fifo_read           +0.811         +0.620         +0.548         +0.674             0.11 ns
-gs_ready            +0.915         -0.105         -0.400         +0.125             0.33 ns
-bf_inputs           +1.697         +0.019         +0.483         +0.217             0.65 ns
-reset_trees         +1.294         +0.633         +0.754         +2.286             0.35 ns
+lane_accumulate     +0.662         +0.485         +0.243         +0.625         0.11 to 0.5 ns
+product_from_leaf   +0.650         +0.305         -0.010         +0.190         0.11 to 0.5 ns
+product_from_sample (not split)    +0.335         +0.362         +0.342         0.11 to 0.5 ns
+echo_read           +0.895         +0.705         +0.642         +0.698         0.11 ns
+fifo_read           +0.811         +0.620         +0.548         +0.674         0.11 ns
+gs_ready            +0.915         -0.105         -0.400         +0.125         0.33 ns
+bf_inputs           +1.697         +0.019         +0.483         +0.217         0.65 ns
+reset_trees         +1.294         +0.633         +0.754         +2.286         0.35 ns
 =================== ============== ============== ============== ============== =================
 
 No variant within 62.5 % reached the planned placed margins without setup repair: the template leaf's path and ``gs_ready`` stay below them. The layout with setup repair was therefore routed and read on sign-off's extraction before the synthesis settings were fixed, where every class met (run r24), and the release's layout is judged on its routed figures. There every class meets, the least being ``gs_ready`` (+0.125 ns) and the leaf's path (+0.190 ns), and sign-off reads +0.083 ns at slow in func, +2.106 ns in shift (the resets' recovery from ``rst_n`` included) and +0.099 ns of hold at fast (run r25). The reset trees keep +2.286 ns of recovery in func and +2.239 ns in shift on the flow's extraction, against the +0.15 ns asked. Every long-axis class keeps over 2.5 ns.

@@ -897,12 +897,12 @@ Cycle comparison
 
 ``make area150-cycles-fails`` compares release 1.7 with a copy whose every output leaves through one more clk register (tests/cycles/delay_outputs.patch), on the shortest run, and must fail at a port with a difference in 0 and 1 values.
 
-=========================== ================================================================== =======
-Target                      Result                                                             Time
-=========================== ================================================================== =======
-``make area150-cycles``     11 of 11 runs equal at every port, 708,738 cycles                  24 s
-``make area150-cycles-fails`` fails at cycle 35 on ``s_axi_arready`` (release 1.7 1, delayed 0) 3 s
-=========================== ================================================================== =======
+============================= ==================================================================== =======
+Target                        Result                                                               Time
+============================= ==================================================================== =======
+``make area150-cycles``       11 of 11 runs equal at every port, 708,738 cycles                    24 s
+``make area150-cycles-fails`` fails at cycle 35 on ``s_axi_arready`` (release 1.7 1, delayed 0)    3 s
+============================= ==================================================================== =======
 
 Both run in CI. The comparison was also seen to fail on a cut, empty and header-only record, a record closed early, one flipped bit (cycle 2,500 on ``bf_first``), a renamed port, a garbled line, a log with ``BENCH FAIL``, a cut or missing log and a time-out. The row of the last edge, where the bench stops, is never written on either side, values between edges are not sampled, and one seed and one simulator are used.
 

@@ -20,16 +20,16 @@ r25: release 1.7's recorded sign-off
 
 Four earlier whole runs on the way each failed one check, of sign-off or of the own scripts, and each led to a change before this one:
 
-=================================== ============================================================ =============================================
-Layout                              What failed                                                  Change
-=================================== ============================================================ =============================================
-product margin, operand lead        the own floorplan check: 62.73 %, over 62.5 %               no lane margin
-accumulator margin, operand lead    sign-off's port skew: an input register 0.68 ns late        no lane margin (the port raise's fault)
-no margin, ECO without margin       sign-off's setup: -0.073 ns on ``bf_beam[1]``, two hold      the ECO repairs setup to 0.1 ns
+=================================== ============================================================= ==============================================
+Layout                              What failed                                                   Change
+=================================== ============================================================= ==============================================
+product margin, operand lead        the own floorplan check: 62.73 %, over 62.5 %                 no lane margin
+accumulator margin, operand lead    sign-off's port skew: an input register 0.68 ns late          no lane margin (the port raise's fault)
+no margin, ECO without margin       sign-off's setup: -0.073 ns on ``bf_beam[1]``, two hold       the ECO repairs setup to 0.1 ns
                                     buffers in the path
-no margin, ECO with margin          the trunk record: 16 pieces at the default width on six     the ECO routes such trunks again, up to three
-                                    trunks, from the first routing                               passes
-=================================== ============================================================ =============================================
+no margin, ECO with margin          the trunk record: 16 pieces at the default width on six       the ECO routes such trunks again, up to three
+                                    trunks, from the first routing                                passes
+=================================== ============================================================= ==============================================
 
 Timing by mode and corner
 -------------------------
