@@ -31,6 +31,7 @@ r22   ad213fe    64    sign-off  +0.526    0         +0.085         0        0  
 r23   5cd413d    64    release   +0.526    0         +0.085         0        0     1.46 mm2    65.2 %
 r24   2301916    64    placement -0.400    n/a       +0.103         0        n/a   1.43 mm2    64.4 %
 r25   ed39e01    64    sign-off  +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
+r26   ed39e01    64    release   +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -60,3 +61,4 @@ Records:
 - r23_release_1v6.rst: the release run of all seven releases from one fresh clone, releases 1.0 to 1.5 on cf25c4a and release 1.6 with the release bars on 5cd413d (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.6's steps (1,685 s).
 - r24_area150_trial.rst: release 1.7's trial: release 1.6's RTL at 150 MHz with release 1.3's settings, each lever on a cumulative variant at placement with its floorplan check, the lane margins' area, the base variant's power, and the routed trials that fixed the flow.
 - r25_area150_signoff.rst: release 1.7's recorded sign-off (SIGNOFF PASS, 80.85 mW), its path classes placed and routed, the reset trees, port register clocks, clocks, cells and power.
+- r26_release_1v7.rst: the release run of all eight releases from one fresh clone of ed39e01, release 1.7 with the release bars (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.7's steps (2,785 s).

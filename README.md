@@ -19,7 +19,7 @@ The picture shows the routed block of release 1.7 (run r25), which has release 1
 | 1.6 | 1d98b21 (tag v1.6) | area-recovered block, a new part: release 1.4's function, testbench and ID (0x5643_0340) at 130 MHz with the lanes paired on one template leaf, one resolved 22-bit product per lane and q-only scan flip-flops, laid out from synthesis in its own outline of 2738.40 x 1369.20 um (3.749 mm2, 9.8 % below 4.155 mm2) with release 1.0's pin names, edges and order, 69.0 mW at the workload | `make signoff-area` |
 | 1.7 | ed39e01 (tag v1.7) | 150 MHz grade of release 1.6 (clk 6.666 ns, pclk 13.332 ns): release 1.6's RTL, function, testbench and ID (0x5643_0340) in release 1.6's die and pins, with release 1.3's 150 MHz synthesis settings, SRAM clock lead and port register leaves, an earlier clock on the lanes' operand registers and reset trees rebuilt by place, 80.8 mW at the workload | `make signoff-area150` |
 
-All seven releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of cf25c4a ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150`, `make signoff-eco2` and `make signoff-band256` one after the other in 7,248 s, and the same clone, moved on to 5cd413d, ran `make signoff-area SIGNOFF_FLAGS=--release` in 1,205 s (run r23). Between the two commits nothing that releases 1.0 to 1.5 read changed but one include line of the Makefile. The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150`, `virden_ctm_eco2`, `virden_ctm_band256` and `virden_ctm_area`, every one of the project's own scripts passed on each release's layout, and every hand-off view of releases 1.1 to 1.6 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.5 are r06's, r08's, r11's, r13's, r16's and r19's byte for byte, and release 1.6's is r22's.
+All eight releases are **signed off** at the derated slow corner and at the fast corner in both modes. A fresh clone of ed39e01 (tag v1.7) ran `make signoff`, `make signoff-eco1`, `make signoff-lp`, `make signoff-150`, `make signoff-eco2`, `make signoff-band256`, `make signoff-area` and `make signoff-area150 SIGNOFF_FLAGS=--release` one after the other in 12,206 s (run r26). The sign-off command ended **SIGNOFF PASS** for `virden_ctm`, `virden_ctm_eco1`, `virden_ctm_lp`, `virden_ctm_150`, `virden_ctm_eco2`, `virden_ctm_band256`, `virden_ctm_area` and `virden_ctm_area150`, every one of the project's own scripts passed on each release's layout (release 1.7's with its port register row in signoff/pending), and every hand-off view of releases 1.1 to 1.7 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.6 are r06's, r08's, r11's, r13's, r16's, r19's and r22's byte for byte, and release 1.7's is r25's.
 
 Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in `eco/eco1/` that make applies to a copy in `build/eco1/src/`, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1). Releases 1.2 and 1.3 are third and fourth trees: make builds a copy in `build/lp/src/` from release 1.0's sources, the ECO 1.1 patches and `lp/rtl.patch`, and one in `build/s150/src/` from that with `s150/rtl.patch` and `s150/bench.patch`, and lays each out from synthesis with the stage scripts of `flow/` and the files of `lp/flow/` (and then `s150/flow/`) in their place (doc/plan.rst, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from `s150/constraints/`. Release 1.4 is release 1.3's routed database changed in metal: make copies release 1.3's sources into `build/eco2/src/` with the patches of `eco/eco2/`, and the ECO stage of `eco/eco2/` maps the change onto release 1.3's spare cells and splices its wiring into release 1.3's final DEF (doc/integration.rst, Release 1.4). Release 1.5 is a fifth tree: make copies release 1.4's sources into `build/band256/src/` with the patches of `band256/`, and lays the copy out from synthesis in its own outline with the stage scripts of `flow/` and the files of `lp/flow/` and then `band256/flow/` in their place, against `band256/constraints/` (doc/plan.rst, Release 1.5). Release 1.6 is a sixth tree: make copies release 1.4's sources into `build/area/src/` with `area/rtl.patch` alone, synthesizes the copy with the q-only flip-flop allowed and lays it out in its own outline with the files of `lp/flow/` and then `area/flow/` in the place of `flow/`'s, against `area/constraints/` (doc/plan.rst, Release 1.6). Release 1.7 is a seventh tree: make copies release 1.6's sources into `build/area150/src/` with no patch, synthesizes them with release 1.3's 150 MHz settings and lays them out in release 1.6's outline and pins with the files of `lp/flow/`, `area/flow/` and then `area150/flow/` in the place of `flow/`'s, against `area150/constraints/` (doc/plan.rst, Release 1.7).
 
