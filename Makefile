@@ -365,5 +365,6 @@ include band256/band256.mk
 include area/area.mk
 include tests/proofs/area_proofs.mk
 include area150/area150.mk
+include budgets/budgets.mk
 include tests/proofs/area150_proofs.mk
 include tests/cycles/cycles.mk
