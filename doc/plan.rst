@@ -625,9 +625,21 @@ Clocking
 - Operand clock lead. The pair's template leaf, through its clock gate, and both lanes' search samples are hung 0.5 ns ahead of the pair's product registers, a leaf net at a time, through ``sg13g2_buf_4`` lead buffers, and delay buffers trim any that end early. A lead buffer hangs only on a net that a tree buffer drives. Tree buffers left without loads are then removed, branch by branch.
 - Port registers. The west input registers, the link's skid and output registers and the event outputs are held to the mean clk arrival as in release 1.3, compared by their late arrivals against the mean of late arrivals. The tree stage holds them within 0.08 ns on placement estimates, and the ECO stage delays any leaf that routing left over 0.08 ns early. scripts/port_clocks.tcl reads every port register's latency against the constraints' own mean at slow and fast.
 - Reset trees. Release 1.6's reset nets were buffered by repair in placement order, 27 buffers in a row from the synchronizer to the far lanes, about -0.08 ns of recovery at 6.666 ns. Each synchronized reset is now rebuilt at placement: the synchronizer's cells move to the centre of the reset's loads, and a tree of ``sg13g2_buf_8`` clusters with ``sg13g2_buf_4`` leaves, at most eight loads each, is built by splitting the loads by place. The tree is kept out of setup repair and power recovery. The synchronizer keeps its two stages, so the domain leaves reset at edge R + 2.
-- Hold. Repair keeps the ``gs_ready`` cone out of hold padding, because padding there took 0.53 ns of its setup at slow in one layout while sign-off gave it +0.4 ns of hold at fast.
+- Hold. Repair keeps the ``gs_ready`` cone out of hold padding at the tree and ECO stages, because padding there took 0.53 ns of its setup at slow in one layout while sign-off gave it +0.4 ns of hold at fast. The global route stage still pads it. The cause was found later (run r27) and is a change of the next release.
 
 Power
 ~~~~~
 
 The bar is 88.0 mW at the typical corner on the workload run at 150 MHz: release 1.6's 69.00 mW scaled to 150 MHz is 79.6 mW, and 8.4 mW (10.6 %) is left for what timing adds. The base variant of the trial, laid out with setup repair, reads 80.64 mW (run r24), and release 1.7 reads 80.85 mW, with 13.89 mW idle (run r25). The lane array takes 59.1 % of it (47.79 mW) and the clock network 18.1 % (14.66 mW), near release 1.6's shares at 130 MHz. Note that 79.6 mW and 10 % make 87.6 mW, so the bar's 8.4 mW are 10.6 % above the scaled figure, not 10 %.
+
+Next release
+------------
+
+The flow's sessions that repair hold with both corners loaded read the port budgets and the derates differently from sign-off (run r27):
+
+- The global route and ECO stages read the constraints before their parasitics, so the register that the port budgets count from is picked on unloaded wires. On release 1.7's global routes it arrived 0.13 ns ahead of the mean at fast, and hold repair padded the ``gs_ready`` and ``bf_*`` paths by that much more.
+- Every two-corner session derates the fast corner with the slow corner's late cell derate of 1.1235, where sign-off uses 1.05, which takes about 0.05 ns of hold from every port path at fast.
+
+Every release laid out from synthesis has both. The next release therefore reads the constraints again in each repairing stage once its parasitics are in hand, and gives the fast libraries' cells the fast corner's late derate as library cell derates, which the timer applies to that corner alone (``budgets/corner_budgets.tcl`` and ``budgets/stages.patch``). With both, no ``gs_ready`` end falls under the hold margin, so release 1.7's exclusion of that cone is dropped.
+
+On a trial layout of release 1.7's sources the ``gs_ready`` and ``bf_*`` classes gain 0.17 ns each at slow, sign-off's worst setup rises from +0.083 ns to +0.127 ns with hold at +0.093 ns at fast, and the layout holds 943 fewer hold cells (run r27). The input paths still take some delay cells, because at fast they must cover the tree's early and late spread and the 0.1 ns hold margin with no common clock path removed. A hold margin of their own for the port paths is the next lever to measure.

@@ -32,6 +32,7 @@ r23   5cd413d    64    release   +0.526    0         +0.085         0        0  
 r24   2301916    64    placement -0.400    n/a       +0.103         0        n/a   1.43 mm2    64.4 %
 r25   ed39e01    64    sign-off  +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 r26   ed39e01    64    release   +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
+r27   f65d343    64    trial     +0.127    0         +0.093         0        n/a   1.49 mm2    66.1 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -62,3 +63,4 @@ Records:
 - r24_area150_trial.rst: release 1.7's trial: release 1.6's RTL at 150 MHz with release 1.3's settings, each lever on a cumulative variant at placement with its floorplan check, the lane margins' area, the base variant's power, and the routed trials that fixed the flow.
 - r25_area150_signoff.rst: release 1.7's recorded sign-off (SIGNOFF PASS, 80.85 mW), its path classes placed and routed, the reset trees, port register clocks, clocks, cells and power.
 - r26_release_1v7.rst: the release run of all eight releases from one fresh clone of ed39e01, release 1.7 with the release bars (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.7's steps (2,785 s).
+- r27_corner_budgets.rst: the cause of the hold padding on release 1.7's port paths (port budgets picked before the parasitics at the global route and ECO stages, and the slow corner's derate on the fast corner), the same reading on every release, and the trial layout with each corner's budgets (sign-off's slack, electrical and clock checks passed, setup +0.127 ns).
