@@ -1,7 +1,7 @@
 VIRDEN-CTM design review
 ========================
 
-Each finding below is a case that failed when worked through the plan, with the fix now in the plan and the test or run that covers it. Tests are runs of the top-level testbench, named by their plusargs (doc/verification.rst lists them).
+Each finding below is a case that failed when worked through the plan, with the fix now in the plan and the test or run that exercises it. Tests are runs of the top-level testbench, named by their plusargs (doc/verification.rst lists them).
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ Addresses are byte offsets. Bits 1:0 of an address are ignored. An address that 
 ====== ==================== ====== ============ ==========================================
 Offset Name                 Access Reset        Fields
 ====== ==================== ====== ============ ==========================================
-0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4 and 1.6: 3, 1.5: 4), 7:0 lane count
+0x000  ID                   RO     0x5643_VVLL  31:16 0x5643, 15:8 version VV (1.0: 1, 1.1 to 1.3: 2, 1.4, 1.6 and 1.7: 3, 1.5: 4), 7:0 lane count
 0x004  CTRL                 RW     0            0 ENABLE, 1 FLUSH (write 1, reads FLUSH_BUSY)
 0x008  STATUS               RO/W1C 0            see below
 0x00C  COUNT_CLEAR          WO     0            write 1 clears: 0 BEAM_COUNT, 1 BEAM_DROPS, 2 LOW_DROPS, 3 HIGH_DROPS
@@ -135,6 +135,7 @@ Spacing and thickness
   1.4     0x5643_03LL As 1.1, and a result of 0 makes no grid update
   1.5     0x5643_04LL As 1.4
   1.6     0x5643_03LL As 1.4
+  1.7     0x5643_03LL As 1.4
   ======= =========== =================================================================================
 
   Truncation reads a cell up to one unit thin. In release 1.1 a product whose low 16 bits are 0x8000 or more rounds up, and one whose low 16 bits are 0x7FFF or less rounds down. Releases 1.2 and 1.3 keep the rule and ID of release 1.1.

@@ -319,7 +319,7 @@ The derate weighs most on the long paths that cross the die (the sample stream, 
 Checks of our own
 -----------------
 
-Sign-off does not measure everything above. Our own scripts cover the rest:
+Sign-off does not measure everything above. Our own scripts check the rest:
 
 - Utilization on the floorplan, outline ratio, pin edges, macro places and orientations, halos, routing layers and scan chains on the placed design, in CI.
 - Clock-net slew at every pin of the tree, at each corner and mode, on the final layout, and the end-of-life derate in each constraint file.

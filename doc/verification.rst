@@ -140,7 +140,7 @@ The five below remain survivors. Each is equivalent at the ports under the inter
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. The inputs stay at 0 here, and the scan simulation covers them.
+- Scan shift and ``test_mode``. The inputs stay at 0 here. The own scan shift simulation (``make scan-shift``) shifts through every chain of the routed netlist with ``test_mode`` at 1.
 - Metastability of the encoder inputs. They change on falling ``clk`` edges only.
 - Write strobes other than all four bytes. Every case writes whole words.
 - The time at which rows leave. Only their order and contents are compared, and FIFO occupancy is checked only through the outcomes that the model predicts.
@@ -784,7 +784,7 @@ Each new check of the bench was made to fail once on a scratch copy: GRID_READY 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The default draw is release 1.4's, with the same counts and the same survivors: 14, 15 and 30 over all modules and 110 in control logic, argued under Mutants, Release 1.2 and Release 1.3 above, 110 with a proof. Its mutants in the grid (``result_waits``, ``row_space``, a read flag of bank 3, ``word_index``, ``band_start``, ``state`` and ``take``, and in control logic ``drop_low`` and ``retire_step``) are caught, mutant 94 (the IDLE match of ``head``) is proved equivalent, and mutant 93 (``begin_retire`` inverted) hangs, as does mutant 22 (the second stage of the ``pclk`` reset synchronizer inverted). Both count as caught. In the first run of the draw, on the copy built before the last change to the generator's notes, mutant 22 failed a run instead of hanging, with the same counts. Coverage misses the same 6 lines and 18 branches as release 1.4. No mutant of the draw lies in the widths that the band depth sets, so those are judged by the hand-made mutants.
+The default draw is release 1.4's, with the same counts and the same survivors: 14, 15 and 30 over all modules and 110 in control logic, argued under Mutants, Release 1.2 and Release 1.3 above, 110 with a proof. Its mutants in the grid (``result_waits``, ``row_space``, a read flag of bank 3, ``word_index``, ``band_start``, ``state`` and ``take``, and in control logic ``drop_low`` and ``retire_step``) are caught, mutant 94 (the IDLE match of ``head``) is proved equivalent by sign-off's mutant check, and mutant 93 (``begin_retire`` inverted) hangs, as does mutant 22 (the second stage of the ``pclk`` reset synchronizer inverted). Both count as caught. In the first run of the draw, on the copy built before the last change to the generator's notes, mutant 22 failed a run instead of hanging, with the same counts. Coverage misses the same 6 lines and 18 branches as release 1.4. No mutant of the draw lies in the widths that the band depth sets, so those are judged by the hand-made mutants.
 
 Not checked
 ~~~~~~~~~~~
@@ -826,11 +826,11 @@ The claim is that from a reset in the first cycle, ``search_out`` and both accum
    * - No template or search sample is -2048
      - The front end clamps every gained sample to +/-2047. The 22-bit product is exact only in that range.
    * - Release 1.6's whole product obeys the product identity below
-     - It is proven by a proof of its own on release 1.6's lane.
+     - It is proved by a proof of its own on release 1.6's lane (``make area-proofs``).
 
 The first flags need no assumption, because each lane of both designs takes its own. We checked that the proof fails without each of the other input assumptions. Without the template tap or the accumulate tap the leaf differs from release 1.4's upper lane at step 1, without the reset the accumulators differ at step 1, and without the clamp a search sample of -2048 reaches a lane.
 
-The pair proof is a k-induction in sby (smtbmc with z3) at depth 8, with fourteen lemmas. They state that the reset flags of the two designs agree, that the leaf and the search samples agree and are not -2048 once loaded, that a product or sum stage loads only from loaded values, and that release 1.6's product register equals release 1.4's first-term sum, (t * s_upper) * 32 + floor(t * s_lower / 2), once loaded. The lanes' own product checks in lane.sv are proven with them.
+The pair proof is a k-induction in sby (smtbmc with z3) at depth 8, with fourteen lemmas. They state that the reset flags of the two designs agree, that the leaf and the search samples agree and are not -2048 once loaded, that a product or sum stage loads only from loaded values, and that release 1.6's product register equals release 1.4's first-term sum, (t * s_upper) * 32 + floor(t * s_lower / 2), once loaded. The lanes' own product checks in lane.sv are proved with them, in the same run.
 
 The product identity states that for every template sample t and search sample s other than -2048, release 1.6's ``whole_product`` has bit 0 equal to bit 0 of release 1.4's lower partial product, bits 22 to 1 equal to release 1.4's first-term sum, and bit 23 equal to bit 22. z3 could not prove a 12-by-12 multiplier equal to the sum of a 12-by-6 and a 12-by-7 one within 5 minutes inside the pair proof, so the identity is a proof of its own. It reads ``whole_product`` from release 1.6's lane RTL, whose search sample register starts free, so one step of bounded checking covers every pair of samples. It runs z3 on four threads. The pair proof then cuts both of release 1.6's whole products free and binds them to the identity for each lane whose samples equal release 1.4's and are not -2048. z3 keeps the state as bit vectors there, because with its default encoding it stalled at step 3 of the base case even with the identity given.
 
@@ -935,7 +935,7 @@ Mutant              Change                                                      
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's default draw on release 1.7's RTL catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reads 99.5 % of lines and 96.4 % of branches, release 1.6's figures on release 1.6's RTL (run r25). The survivors are release 1.6's: 15 and 16, argued in release 1.0 on units that are unchanged, 110, proved by release 1.3's proof, and 97 (``sum_valid`` of a lane stuck at 1, lane 45 of the draw), which the lane pair proof refutes on release 1.7's RTL as ``pair_survivor`` above and the locked bench does not see. It stays a listed miss of the locked bench.
+Sign-off's default draw on release 1.7's RTL catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and coverage reads 99.5 % of lines and 96.4 % of branches, release 1.6's figures on release 1.6's RTL (run r25). The survivors are release 1.6's: 15 and 16, argued in release 1.0 on units that are unchanged, 110, answered by release 1.3's unit proof (``make s150-proofs``), and 97 (``sum_valid`` of a lane stuck at 1, lane 45 of the draw), which the lane pair proof refutes on release 1.7's RTL as ``pair_survivor`` above and the locked bench does not see. It stays a listed miss of the locked bench.
 
 Not checked
 ~~~~~~~~~~~
