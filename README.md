@@ -57,7 +57,7 @@ Releases 1.1 and 1.4 keep the floorplans of releases 1.0 and 1.3. Every target i
 5. Power comes from zero-delay activity, so glitch power is left out, and delay-annotated power was not run (VIRDEN-CTM releases, Open items).
 6. The kit's extra DRC and density rules and the kit's LVS of the hand-off netlists were not run (VIRDEN-CTM releases, Open items).
 7. Mutant survivor 97 of releases 1.6 and 1.7 is a miss of the locked testbench, refuted only by the lane pair proof (VIRDEN-CTM verification, Release 1.6).
-8. The lane pair proof covers one pair, and the clamp proof stops at the front end's outputs (VIRDEN-CTM verification, Release 1.7).
+8. The lane pair proof is stated for one pair, and the clamp proof stops at the front end's outputs (VIRDEN-CTM verification, Release 1.7).
 
 ## Building and testing
 
