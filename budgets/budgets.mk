@@ -46,7 +46,7 @@ budgets_read = SIGNOFF_CORNER=$(SLOW_CORNER) SIGNOFF_ROLE=slow SIGNOFF_MODE=func
   $(PNR_RUN) budgets/read_global_route.tcl > $(BUDGETS_DIR)/reading/$(4).log 2>&1 || { tail -5 $(BUDGETS_DIR)/reading/$(4).log; exit 1; }
 
 # Release 1.7's final database in the ECO stage's session, in it with the parasitics first, and at
-# the fast corner alone with the fast derates, on the flow's extraction
+# the fast corner alone with the slow corner's derates and with its own, on the flow's extraction
 budgets_session = SIGNOFF_CORNER=$(if $(filter fast_alone,$(1)),$(FAST_CORNER),$(SLOW_CORNER)) \
   SIGNOFF_ROLE=$(if $(filter fast_alone,$(1)),fast,slow) SIGNOFF_MODE=func SESSION=$(1) DESIGN_DB=$(AREA150_FINAL).odb \
   FLOW_SCRIPTS=$(AREA150_SCRIPTS) SDC=area150/constraints/$(TOP)_func.sdc LIBS="$(FAST_LIBS)" RC_SETTINGS=$(RC_SETTINGS) \
@@ -64,6 +64,7 @@ budgets-reading: cts lp-cts s150-cts band256-cts area-cts area150-cts area150-ti
 	grep -A8 '^== ' $(BUDGETS_DIR)/reading/release_1v7.txt
 	$(call budgets_session,flow)
 	$(call budgets_session,parasitics_first)
+	$(call budgets_session,fast_alone_slow_derates)
 	$(call budgets_session,fast_alone)
 	head -6 $(BUDGETS_DIR)/reading/sessions_*.txt
 

@@ -1,8 +1,8 @@
 # Hold at fast on the port paths of one routed database, in the session that the flow's ECO stage
 # opens (both corners, constraints before the parasitics), in that session with the parasitics first,
-# and with the fast corner alone as sign-off reads it.
+# and with the fast corner alone, under the slow corner's derates and under its own as sign-off reads it.
 read_db $env(DESIGN_DB)
-if {$env(SESSION) eq "fast_alone"} {
+if {[string match fast_alone* $env(SESSION)]} {
   foreach lib $env(FAST_LIBS) { read_liberty $lib }
   source $env(RC_SETTINGS)
   set corner {}
@@ -15,7 +15,7 @@ if {$env(SESSION) eq "flow"} {
   read_sdc $env(SDC)
   set_propagated_clock [all_clocks]
 }
-if {$env(SESSION) eq "fast_alone"} {
+if {[string match fast_alone* $env(SESSION)]} {
   read_spef $env(SPEF)
 } else {
   foreach name {slow fast} { read_spef -corner $name $env(SPEF) }

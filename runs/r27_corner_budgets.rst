@@ -13,20 +13,24 @@ The delay cells on the port paths come from the global route stage, which is rel
 Sessions side by side
 ---------------------
 
-On the final database with the flow's extraction, the worst hold at fast of each port group, in ns. ECO session is both corners with the constraints read before the parasitics, as ``flow/eco.tcl`` reads them. Parasitics first is the same session with the constraints read after the SPEF. Fast alone is the fast corner alone with its own derates, as the final timing and sign-off read it.
+On the final database with the flow's extraction, the worst hold at fast of each port group, in ns. ECO session is both corners with the constraints read before the parasitics, as ``flow/eco.tcl`` reads them. Parasitics first is the same session with the constraints read after the SPEF. Fast alone, slow derates is the fast corner alone with the derates that the flow gives it. Fast alone is the fast corner alone with its own derates, as the final timing and sign-off read it.
 
 ============ =================== ====================================== ======= ======= ======== ======== ======
 Ports        Session             Register the budgets count from        Launch  Input   Capture  Required Slack
 ============ =================== ====================================== ======= ======= ======== ======== ======
 gs_ready     ECO session         peak search ``nodes[127]``             0.862   0.000   1.001    0.959    +0.319
 gs_ready     parasitics first    broadcast ``group_template[32]``       0.866   0.000   1.001    0.959    +0.322
+gs_ready     fast alone, slow    peak search ``nodes[373]``             0.864   0.000   1.001    0.959    +0.321
+             derates
 gs_ready     fast alone          row FIFO ``skid_data[2]``              0.865   0.000   0.953    0.911    +0.369
 bf_sample    ECO session         peak search ``nodes[127]``             0.862   0.000   1.063    1.021    +0.394
 bf_sample    parasitics first    broadcast ``group_template[32]``       0.866   0.000   1.063    1.021    +0.398
+bf_sample    fast alone, slow    peak search ``nodes[373]``             0.864   0.000   1.063    1.021    +0.397
+             derates
 bf_sample    fast alone          row FIFO ``skid_data[2]``              0.865   0.000   1.015    0.973    +0.446
 ============ =================== ====================================== ======= ======= ======== ======== ======
 
-Launch is the clock arrival at the register that the port budgets count from, to which the input delay of 0 is added. Capture is the late clock arrival at the capturing register. The register that each corner alone would pick arrives within 1 ps of the one that both corners pick, so the budgets of one corner are not applied at the other. The capture clock is 0.048 ns later in both two-corner sessions, because the flow reads the constraints as the slow corner and so puts the slow corner's late cell derate (1.1235) on the fast corner's delays, where sign-off puts 1.05. On input paths no common clock path is removed between the launch register and the capture register, so the whole capture latency takes the derate.
+Launch is the clock arrival at the register that the port budgets count from, to which the input delay of 0 is added. Capture is the late clock arrival at the capturing register. The register that each corner alone would pick arrives within 1 ps of the one that both corners pick, so the budgets of one corner are not applied at the other. The fast corner alone under the flow's derates reads as both corners together, so the session does not mix the corners' delays. The capture clock is 0.048 ns later in the flow's sessions than in sign-off's, because the flow reads the constraints as the slow corner and so puts the slow corner's late cell derate (1.1235) on the fast corner's delays, where sign-off puts 1.05. On input paths no common clock path is removed between the launch register and the capture register, so the whole capture latency takes the derate.
 
 On the final database the register picked before the parasitics arrives within 0.004 ns of the one picked after them. At the global route stage's hold repair it does not. There the flow reads the constraints before the global routes, so the register is picked on wires without load, and it lies 0.13 ns ahead of the mean arrival at fast and 0.17 ns at slow once the routes are estimated:
 
