@@ -23,7 +23,7 @@ budgets-stages:
 	patch -p1 --no-backup-if-mismatch -d $(BUDGETS_STAGES) < budgets/stages.patch
 
 # Each variant through release 1.7's path classes on the flow's extraction, then sign-off's slack,
-# electrical and clock checks on it
+# electrical, clock and power checks on it
 budgets-trial-%: budgets-stages
 	mkdir -p $(BUDGETS_DIR)
 	$(MAKE) --no-print-directory area150-paths AREA150_DIR=$(BUDGETS_DIR)/$* AREA150_FLOW_FILES="$(BUDGETS_FLOW_FILES)" \
@@ -33,7 +33,7 @@ budgets-trial-%: budgets-stages
 	  AREA150_SETTINGS='$(budgets_settings_$*)' > $(BUDGETS_DIR)/$*.port_clocks.txt 2>&1 || true
 	sed 's|build/area150/|$(BUDGETS_DIR)/$*/|g' $(AREA150_CONFIG) > $(BUDGETS_DIR)/$*/$(TOP)_area150.toml
 	grep -q '^design = "$(BUDGETS_DIR)/$*/src/design.json"' $(BUDGETS_DIR)/$*/$(TOP)_area150.toml
-	signoff run $(BUDGETS_DIR)/$*/$(TOP)_area150.toml --only slack,electrical,clocks --out $(BUDGETS_DIR)/$*/signoff -j $(THREADS) \
+	signoff run $(BUDGETS_DIR)/$*/$(TOP)_area150.toml --only slack,electrical,clocks,power --out $(BUDGETS_DIR)/$*/signoff -j $(THREADS) \
 	  > $(BUDGETS_DIR)/$*.signoff.txt 2>&1 || true
 	grep -q 'checks' $(BUDGETS_DIR)/$*/signoff/report.json
 

@@ -43,6 +43,12 @@ def signoff_slacks(report):
     if "slack" not in checks:
         raise SystemExit(f"{report}: no slack check")
     found = {}
+    if "power" in checks:
+        total = [item for item in checks["power"]["items"] if item["name"] == "total"]
+        value = re.match(r"([\d.]+) mW", total[0]["text"]) if total else None
+        if not value:
+            raise SystemExit(f"{report}: no total power")
+        found["power_mw"] = float(value.group(1))
     for item in checks["slack"]["items"]:
         match = re.match(r"(setup|hold)/func/(\w+)$", item["name"])
         if not match:
@@ -83,11 +89,16 @@ def main():
     for name in CLASSES[:3]:
         print(f"{'hold fast ' + name:32}" + "".join(f"{column['hold'][name][1]:>+{width}.3f}" for column in columns))
     print(f"{'hold cells':32}" + "".join(f"{column['hold_cells']:>{width}d}" for column in columns))
-    for key in ["setup_slow", "hold_fast", "hold_slow"]:
+    for key in ["setup_slow", "hold_fast", "hold_slow", "power_mw"]:
         cells = []
         for column in columns:
             figures = column["signoff"]
-            cells.append(f"{figures[key]:>+{width}.3f}" if figures and key in figures else f"{'not run':>{width}}")
+            if not figures or key not in figures:
+                cells.append(f"{'not run':>{width}}")
+            elif key == "power_mw":
+                cells.append(f"{figures[key]:>{width}.2f}")
+            else:
+                cells.append(f"{figures[key]:>+{width}.3f}")
         print(f"{'sign-off ' + key.replace('_', ' '):32}" + "".join(cells))
     print()
     for column in columns:

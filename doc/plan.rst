@@ -642,4 +642,4 @@ The flow's sessions that repair hold with both corners loaded read the port budg
 
 Every release laid out from synthesis has both. The next release therefore reads the constraints again in each repairing stage once its parasitics are in hand, and gives the fast libraries' cells the fast corner's late derate as library cell derates, which the timer applies to that corner alone (``budgets/corner_budgets.tcl`` and ``budgets/stages.patch``). With both, no ``gs_ready`` end falls under the hold margin, so release 1.7's exclusion of that cone is dropped.
 
-On a trial layout of release 1.7's sources the ``gs_ready`` and ``bf_*`` classes gain 0.17 ns each at slow, sign-off's worst setup rises from +0.083 ns to +0.127 ns with hold at +0.093 ns at fast, and the layout holds 943 fewer hold cells (run r27). The input paths still take some delay cells, because at fast they must cover the tree's early and late spread and the 0.1 ns hold margin with no common clock path removed. A hold margin of their own for the port paths is the next lever to measure.
+On a trial layout of release 1.7's sources the ``gs_ready`` and ``bf_*`` classes gain 0.17 ns each at slow, sign-off's worst setup rises from +0.083 ns to +0.127 ns with hold at +0.093 ns at fast, and the layout holds 943 fewer hold cells and takes 0.31 mW less at the workload (run r27). The input paths still take some delay cells, because at fast they must cover the tree's early and late spread and the 0.1 ns hold margin with no common clock path removed. A hold margin of their own for the port paths is the next lever to measure.

@@ -657,7 +657,7 @@ The project needs these installed tools: ``signoff`` (the project's sign-off com
    * - ``make area150-port-clocks``, ``make area150-port-clocks-fails``, ``make area150-lef-pins-fails``
      - release 1.7's port register clocks against the mean arrival, the same check failing at a window of 0.01 ns, and the LEF pin comparison failing on one moved pin
    * - ``make budgets-trial``, ``make budgets-reading``
-     - the corner budgets trial: release 1.7's sources laid out with each corner's port budgets and derates in ``build/budgets_trial/``, its path classes, port register clocks and sign-off's slack, electrical and clock checks, tabulated against release 1.7 in ``build/budgets_trial/table.txt``; the global route stage's hold repair of releases 1.0 to 1.7 read as the flow reads it and with each corner's budgets, and release 1.7's final database in the flow's and sign-off's sessions (``build/budgets_trial/reading/``)
+     - the corner budgets trial: release 1.7's sources laid out with each corner's port budgets and derates in ``build/budgets_trial/``, its path classes, port register clocks and sign-off's slack, electrical, clock and power checks, tabulated against release 1.7 in ``build/budgets_trial/table.txt``; the global route stage's hold repair of releases 1.0 to 1.7 read as the flow reads it and with each corner's budgets, and release 1.7's final database in the flow's and sign-off's sessions (``build/budgets_trial/reading/``)
    * - ``make area-trial``, ``make area-trial-power``, ``make area-split``
      - release 1.6's trial: every lever's variant placed with its tree, its floorplan check, area split by unit and cell class and placed path classes, tabulated in ``build/area_trial/table.txt``; the baseline's workload power; the split of release 1.6's floorplan
    * - ``make area-proofs``, ``make area-proofs-fails``

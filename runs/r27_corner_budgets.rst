@@ -91,7 +91,7 @@ In releases 1.0 to 1.6 the early pick moved the port budgets by 0.005 to 0.042 n
 Trial
 -----
 
-``budgets/stages.patch`` changes release 1.7's tree, global route and ECO stages: each reads the constraints again once its parasitics are in hand (``corner_budgets`` in ``budgets/corner_budgets.tcl``), and the fast libraries' cells take the fast corner's late derate of 1.05 as library cell derates, which the timer applies to the fast corner alone. Variant ``budgets`` keeps release 1.7's ``gs_ready`` exclusion, and ``budgets_ready`` drops it. Both gave the same final DEF (292ff5c3...), because with each corner's budgets no ``gs_ready`` end fell under the margin. Path classes on the flow's extraction, and sign-off's ``slack``, ``electrical`` and ``clocks`` checks (all passed) on the trial layout:
+``budgets/stages.patch`` changes release 1.7's tree, global route and ECO stages: each reads the constraints again once its parasitics are in hand (``corner_budgets`` in ``budgets/corner_budgets.tcl``), and the fast libraries' cells take the fast corner's late derate of 1.05 as library cell derates, which the timer applies to the fast corner alone. Variant ``budgets`` keeps release 1.7's ``gs_ready`` exclusion, and ``budgets_ready`` drops it. Both gave the same final DEF (292ff5c3...), because with each corner's budgets no ``gs_ready`` end fell under the margin. Path classes on the flow's extraction, and sign-off's ``slack``, ``electrical``, ``clocks`` and ``power`` checks (all passed) on the trial layout:
 
 ============================================== =============== ===============
 Figure                                         Release 1.7     Trial
@@ -110,6 +110,7 @@ ECO stage's setup at slow before it            -0.218          +0.029
 Sign-off setup at slow (func)                  +0.083          +0.127
 Sign-off hold at fast / at slow                +0.099 / +0.336 +0.093 / +0.189
 Port registers from the mean arrival, slow     -0.040 / +0.110 -0.048 / +0.079
+Sign-off power at the workload (mW)            80.84           80.53
 ============================================== =============== ===============
 
 The port classes gain 0.17 ns each at slow. Sign-off's worst setup path moves inside the front end (``beam_context[206]`` to ``partial_high[19]``), and the worst setup rises by 0.044 ns. The trial's port registers also fall within the 0.1 ns window (``scripts/port_clocks.tcl``), which release 1.7's layout misses by 0.010 ns, but no cause in the trial's changes was traced for that.
@@ -121,4 +122,4 @@ The fix goes into no released tree. It is recorded as the next release's change 
 Not run
 -------
 
-The whole sign-off, power, equivalence, DRC and LVS on the trial layout; the fix on the layouts of releases 1.0 to 1.6; the two changes one at a time.
+The whole sign-off, equivalence, DRC and LVS on the trial layout; the fix on the layouts of releases 1.0 to 1.6; the two changes one at a time.

@@ -63,4 +63,4 @@ Records:
 - r24_area150_trial.rst: release 1.7's trial: release 1.6's RTL at 150 MHz with release 1.3's settings, each lever on a cumulative variant at placement with its floorplan check, the lane margins' area, the base variant's power, and the routed trials that fixed the flow.
 - r25_area150_signoff.rst: release 1.7's recorded sign-off (SIGNOFF PASS, 80.85 mW), its path classes placed and routed, the reset trees, port register clocks, clocks, cells and power.
 - r26_release_1v7.rst: the release run of all eight releases from one fresh clone of ed39e01, release 1.7 with the release bars (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.7's steps (2,785 s).
-- r27_corner_budgets.rst: the cause of the hold padding on release 1.7's port paths (port budgets picked before the parasitics at the global route and ECO stages, and the slow corner's derate on the fast corner), the same reading on every release, and the trial layout with each corner's budgets (sign-off's slack, electrical and clock checks passed, setup +0.127 ns).
+- r27_corner_budgets.rst: the cause of the hold padding on release 1.7's port paths (port budgets picked before the parasitics at the global route and ECO stages, and the slow corner's derate on the fast corner), the same reading on every release, and the trial layout with each corner's budgets (sign-off's slack, electrical, clock and power checks passed, setup +0.127 ns, 80.53 mW).
