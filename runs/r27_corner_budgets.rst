@@ -1,9 +1,9 @@
 r27: hold padding on the port paths, and the corner budgets trial
 =================================================================
 
-Release 1.7's worst setup path in sign-off is ``bf_sample[8]`` into its input register at +0.083 ns (run r25), and the path runs through a delay cell and a buffer that hold repair put in (``hold24034``, sg13g2_dlygate4sd3_1, 0.841 ns at slow, and ``hold24035``, 0.204 ns). Sign-off reads +0.744 ns of hold at fast on that path. Release 1.7's flow also keeps the ``gs_ready`` cone out of hold repair at the tree and ECO stages, because its two-corner sessions read those paths under the margin where the final timing, one corner at a time, reads +0.37 ns.
+Release 1.7's worst setup path in sign-off is ``bf_sample[8]`` into its input register at +0.083 ns (run r25), and the path runs through a delay cell and a buffer that hold repair put in (``hold24034``, sg13g2_dlygate4sd3_1, 0.841 ns at slow, and ``hold24035``, 0.204 ns). With the fast corner alone, the worst ``bf_sample`` path reads +0.446 ns of hold at fast (below). Release 1.7's flow also keeps the ``gs_ready`` cone out of hold repair at the tree and ECO stages, because its two-corner sessions read those paths under the margin where the final timing, one corner at a time, reads +0.37 ns.
 
-The readings below are on release 1.7's own databases (``make budgets-reading``, commit f65d343), and the trial is a new layout of release 1.7's sources in build/budgets_trial/ (``make budgets-trial``). No released tree's input was changed.
+The readings below are on release 1.7's own databases (``make budgets-reading``), and the trial is a new layout of release 1.7's sources in build/budgets_trial/ (``make budgets-trial``), both at commit dee1aa6. No released tree's input was changed.
 
 Where the padding went in
 -------------------------

@@ -32,7 +32,7 @@ r23   5cd413d    64    release   +0.526    0         +0.085         0        0  
 r24   2301916    64    placement -0.400    n/a       +0.103         0        n/a   1.43 mm2    64.4 %
 r25   ed39e01    64    sign-off  +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 r26   ed39e01    64    release   +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
-r27   f65d343    64    trial     +0.127    0         +0.093         0        n/a   1.49 mm2    66.1 %
+r27   dee1aa6    64    trial     +0.127    0         +0.093         0        n/a   1.49 mm2    66.1 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
