@@ -592,7 +592,7 @@ Slacks are at slow on placement estimates with the clock tree and no setup repai
 Open items
 ----------
 
-``signoff/pending`` holds two rows of the project's own, which sign-off does not judge: the link registers of releases 1.3 and 1.4, and release 1.7's west input registers, against the plan's 0.1 ns window. The locked cells limit of 210,000 is a ceiling at twice the planned size of about 105,000 instances, and the planned size is judged in the Size row above. What remains is listed here and in the documents:
+``signoff/pending`` holds two rows of the project's own, which sign-off does not judge: the link registers of releases 1.3 and 1.4, and release 1.7's west input registers, against the plan's 0.1 ns window. The locked cells limit of 210,000 is a ceiling at twice the planned size of about 105,000 instances, and the planned size is judged under Targets and results, Size. What remains is listed here and in the documents:
 
 - Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch ``tracking`` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had. Its bench lines now catch ``ev_amplitude`` without its reset, three more (``beam_open`` set on completion, ``job_loaded`` inverted, a state test in the converter's ``flat_q``) are argued with proofs of the units concerned, now kept in ``tests/proofs/`` (``make s150-proofs``, and ``make s150-proofs-fails`` on a visible mutant of each unit), and ``group_accumulate`` without its reset is argued and compared in simulation only, since no port shows it and no bench test can catch it (run r15, doc/verification.rst).
 - Release 1.3's link registers lie -0.103 to +0.111 ns from the mean clock arrival at slow (-0.096 to +0.082 ns at fast), 11 ps outside the plan's 0.1 ns at slow (run r13, signoff/pending). Four further layouts reached 0.106 ns at best. Sign-off's own bound holds. Release 1.4 keeps release 1.3's clock tree unchanged, and with it the same figures.
