@@ -286,14 +286,21 @@ module grid
   // BEAMS IN FLIGHT
   // beam_started comes from the front end's compare stage, three cycles ahead
   // of the stage that ends the previous beam, so it is delayed here to meet
-  // that beam_ended. A FLUSH waits for the beams started before it. Of those,
-  // only the one still in the front end can end there once a later beam has
-  // started, and it does so in that cycle at the latest, so after it only
-  // results count towards the wait.
+  // that beam_ended. A FLUSH waits for the beams started before it: those in
+  // flight and those whose start is still in the delay line at the request,
+  // which covers every bf_first sampled before the edge that took the write.
+  // The delayed pulses of the starts counted there are marked, so that they
+  // do not count as later beams. Of the beams waited for, only the one still
+  // in the front end can end there once a later beam has started, and it does
+  // so in that cycle at the latest, so after it only results count towards
+  // the wait.
   localparam int START_LAG = 3;
 
   logic [START_LAG-1:0] start_delay;
+  logic [START_LAG-1:0] start_counted;
   logic                 started;
+  logic                 later_started;
+  logic [3:0]           delayed_starts;
   logic [3:0]           in_flight;
   logic [3:0]           flush_remaining;
   logic [3:0]           remaining_next;
@@ -303,12 +310,20 @@ module grid
   logic [3:0]           ended;
 
   assign started = start_delay[START_LAG-1];
+  assign later_started = started && !start_counted[START_LAG-1];
+
+  always_comb begin
+    delayed_starts = '0;
+    for (int i = 0; i < START_LAG; i++) begin
+      delayed_starts = delayed_starts + {3'd0, start_delay[i]};
+    end
+  end
   assign taken   = {3'd0, take};
   assign ended   = {3'd0, beam_ended};
 
   always_comb begin
     if (!flush_busy) begin
-      remaining_next = in_flight - taken - ended;
+      remaining_next = in_flight + delayed_starts - taken - ended;
     end else if (later_beam_started) begin
       remaining_next = flush_remaining - taken;
     end else begin
@@ -319,6 +334,7 @@ module grid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay        <= '0;
+      start_counted      <= '0;
       in_flight          <= '0;
       flush_remaining    <= '0;
       flush_waiting      <= 1'b0;
@@ -329,8 +345,14 @@ module grid
       in_flight   <= in_flight + {3'd0, started} - taken - ended;
 
       if (flush_request && !flush_busy) begin
+        start_counted <= {start_delay[START_LAG-2:0], 1'b0};
+      end else begin
+        start_counted <= {start_counted[START_LAG-2:0], 1'b0};
+      end
+
+      if (flush_request && !flush_busy) begin
         flush_remaining    <= remaining_next;
-        later_beam_started <= started;
+        later_beam_started <= 1'b0;
         if (remaining_next == '0) begin
           flush_retiring <= 1'b1;
         end else begin
@@ -338,7 +360,7 @@ module grid
         end
       end else if (flush_waiting) begin
         flush_remaining    <= remaining_next;
-        later_beam_started <= later_beam_started || started;
+        later_beam_started <= later_beam_started || later_started;
         if (remaining_next == '0) begin
           flush_waiting  <= 1'b0;
           flush_retiring <= 1'b1;
@@ -396,6 +418,8 @@ module grid
         else $error("beam completed without having started");
       assert (!((in_flight == 4'd15) && started))
         else $error("beams in flight overflow");
+      assert ({1'b0, in_flight} + {1'b0, delayed_starts} <= 5'd15)
+        else $error("beams in flight and starting overflow");
     end
   end
 

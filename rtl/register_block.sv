@@ -68,14 +68,24 @@ module register_block
   // HANDSHAKE
   // Every ready is raised only after its valid has been seen, so that AW and W
   // are taken together and no AXI input reaches an AXI output through logic.
+  // An idle slave takes a waiting write before a waiting read, unless that
+  // read has already been passed over once for a write: then the read goes
+  // first, so that a stream of writes holds a read back by one write at most.
   logic [1:0] wake;     // readies stay low for two edges out of reset
   logic       write_ready;
   logic       read_ready;
   logic       idle;
+  logic       write_waiting;
+  logic       read_waiting;
+  logic       read_passed;
+  logic       write_first;
   logic       write_accept;
   logic       read_accept;
 
   assign idle = wake[1] && !write_ready && !read_ready && !s_axi_bvalid && !s_axi_rvalid;
+  assign write_waiting = s_axi_awvalid && s_axi_wvalid;
+  assign read_waiting = s_axi_arvalid;
+  assign write_first = write_waiting && !(read_waiting && read_passed);
   assign write_accept = write_ready && s_axi_awvalid && s_axi_wvalid;
   assign read_accept = read_ready && s_axi_arvalid;
 
@@ -84,12 +94,16 @@ module register_block
       wake         <= '0;
       write_ready  <= 1'b0;
       read_ready   <= 1'b0;
+      read_passed  <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
       wake        <= {wake[0], 1'b1};
-      write_ready <= idle && s_axi_awvalid && s_axi_wvalid;
-      read_ready  <= idle && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
+      write_ready <= idle && write_first;
+      read_ready  <= idle && read_waiting && !write_first;
+      if (idle && read_waiting) begin
+        read_passed <= write_first;
+      end
 
       if (write_accept) begin
         s_axi_bvalid <= 1'b1;
