@@ -222,7 +222,7 @@ CI_LAYOUT := synth place reports pictures check-floorplan early cts route check-
   area150-layout area150-check-floorplan area150-early area150-timing area150-check-route area150-equivalence area150-spares
 CI_CHECKS := mutants eco1-mutants lp-mutants s150-mutants eco2-mutants band256-mutants area-mutants area150-mutants \
   ci-proofs function eco1-function lp-function s150-function eco2-function band256-function area-function \
-  area150-function ci-cycles eco2-hand-mutants band256-hand-mutants
+  area150-function ci-cycles eco2-hand-mutants band256-hand-mutants ci-ports
 CI_CLAIMS := $(FLOW_DIR)/logs/ci_claims
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
 ci_stream = for step in $(2); do \
@@ -254,6 +254,19 @@ ci-proofs:
 	$(MAKE) --no-print-directory area150-proofs
 	$(MAKE) --no-print-directory area150-proofs-fails
 
+# The port tests on every release's copy, and on release 1.0's RTL with the mends taken out
+.PHONY: ci-ports
+ci-ports:
+	$(MAKE) --no-print-directory port-tests
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(ECO1_RTL)" PORT_DIR=$(ECO1_DIR)/ports
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(LP_RTL)" PORT_DIR=$(LP_DIR)/ports
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(S150_RTL)" PORT_DIR=$(S150_DIR)/ports
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(ECO2_RTL)" PORT_DIR=$(ECO2_DIR)/ports
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(BAND_RTL)" PORT_DIR=$(BAND_DIR)/ports MEMORIES="$(BAND_MEMORIES)"
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(AREA_RTL)" PORT_DIR=$(AREA_DIR)/ports
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(AREA150_RTL)" PORT_DIR=$(AREA150_DIR)/ports
+	$(MAKE) --no-print-directory port-tests-fails
+
 # The cycle comparison and its failing copy share a folder, so CI runs them as one step.
 .PHONY: ci-cycles
 ci-cycles:
@@ -265,7 +278,7 @@ ci-cycles:
 # the targets in OWN_CHECKS.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_DIR ?= build/own
-OWN_CHECKS := derates clock-slew trunk-record tm2-spacing reset-outputs scan-shift
+OWN_CHECKS := derates clock-slew trunk-record tm2-spacing reset-outputs scan-shift port-checks
 own-checks: $(OWN_CHECKS)
 
 # The scripts judge release 1.0's final layout unless a make call names another one.
@@ -307,12 +320,43 @@ reset-outputs:
 	printf '%s\n' $(SIM_MODELS) $(OWN_RTL) scripts/reset_outputs_tb.sv > $(OWN_DIR)/reset/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh reset_outputs_tb $(OWN_DIR)/reset/files.f $(OWN_DIR)/reset/sim.log
 
+# The FLUSH race and AXI order tests on the release's own RTL
+.PHONY: port-checks
+port-checks:
+	$(MAKE) --no-print-directory port-tests PORT_RTL="$(OWN_RTL)" PORT_DIR=$(OWN_DIR)/ports
+
 # Scan shift through every chain of the routed netlist
 scan-shift: $(OWN_FINAL).v
 	mkdir -p $(OWN_DIR)/scan
 	python3 scripts/scan_shift_bench.py $(OWN_CHAINS) $(OWN_DIR)/scan/scan_shift_tb.sv
 	printf '%s\n' $(SIM_MODELS) $(OWN_FINAL).v $(OWN_DIR)/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
 	SIM=$(SIM) THREADS=4 tools/simulate.sh scan_shift_tb $(OWN_DIR)/scan/files.f $(OWN_DIR)/scan/sim.log
+
+# PORT REGISTER WINDOW
+# The port registers' clock latencies against the mean arrival that the port budgets count from, at
+# slow and fast on sign-off's extraction. The latency script runs with an open window and must pass,
+# and the window is then judged on its lists. A register outside the window passes only when a
+# pending row names it, at its corner, within the figure that the row gives.
+PORT_REGISTERS := clk {u_front_end.input_* u_row_fifo.skid_* u_row_fifo.gs_* u_row_fifo.word_taken* \
+  u_event_output.ev_*} pclk {u_register_block.s_axi_*}
+PORT_FAULTS := one_more_outside beyond_bound listed_inside
+port_latencies = SIGNOFF_MODE=func SIGNOFF_CORNER=$(3) SIGNOFF_ROLE=$(4) LIBS="$(5)" DESIGN_DB=$(1).odb SDC=$(2) \
+  RC_SETTINGS=$(RC_SETTINGS) SPEF=$(6)/$(3).spef PORT_WINDOW=1000 PORT_REGISTERS="$(PORT_REGISTERS)" \
+  OUT=$(7)/port_clocks_$(4).txt $(PNR_RUN) scripts/port_clocks.tcl > $(7)/port_clocks_$(4).log 2>&1 \
+  || { tail -5 $(7)/port_clocks_$(4).log; exit 1; }
+port_judge = python3 scripts/port_window.py --window 0.1 --pending signoff/pending $(if $(2),--row $(2)) \
+  $(addprefix --allow ,$(3)) slow=$(1)/port_clocks_slow.txt fast=$(1)/port_clocks_fast.txt
+# Arguments: final database, functional SDC, sign-off's parasitics, output folder, pending row, exceptions
+port_window = mkdir -p $(4); \
+  $(call port_latencies,$(1),$(2),$(SLOW_CORNER),slow,$(SLOW_LIBS),$(3),$(4)); \
+  $(call port_latencies,$(1),$(2),$(FAST_CORNER),fast,$(FAST_LIBS),$(3),$(4)); \
+  $(call port_judge,$(4),$(5),$(6)); \
+  for fault in $(if $(6),$(PORT_FAULTS),one_more_outside); do \
+    if $(call port_judge,$(4),$(5),$(6)) --plant $$fault > $(4)/fault_$$fault.log; then \
+      echo "FAIL the window check passed with the fault $$fault"; exit 1; fi; \
+    grep -q '^FAIL' $(4)/fault_$$fault.log || { echo "FAIL the window check stopped on $$fault without a verdict"; exit 1; }; \
+    echo "window check fails on $$fault: $$(grep -m1 '^FAIL' $(4)/fault_$$fault.log)"; \
+  done
 
 # SIGNOFF_FLAGS takes --record or --release.
 signoff: synth gds final-timing
@@ -368,3 +412,4 @@ include area150/area150.mk
 include budgets/budgets.mk
 include tests/proofs/area150_proofs.mk
 include tests/cycles/cycles.mk
+include tests/ports/ports.mk
