@@ -81,6 +81,23 @@ proc arrival_of {term} {
 
 proc group_arrival {terms} { tcl::mathfunc::max {*}[lmap term $terms { arrival_of $term }] }
 
+# A tree buffer left without loads goes, and so does each one above it that is then left bare.
+proc drop_unloaded {net} {
+  global tree_buffers
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} return
+    set inst [$driver getInst]
+    if {[lsearch -exact $tree_buffers [[$inst getMaster] getName]] < 0} return
+    set above [[$inst findITerm A] getNet]
+    foreach term [$inst getITerms] { if {[$term getNet] ne "NULL"} { $term disconnect } }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$above eq "NULL"} return
+    set net $above
+  }
+}
+
 proc plan_arrival {terms target buffer buffer_delay location name} {
   global tree_buffers max_fanout
   set leaf [[lindex $terms 0] getNet]
@@ -99,6 +116,7 @@ proc plan_arrival {terms target buffer buffer_delay location name} {
     if {[arrival_of $above_driver] + $buffer_delay <= $target} break
   }
   if {$chosen ne $leaf} {
+    set before [lsort -unique [lmap term $terms { $term getNet }]]
     foreach term $terms {
       $term disconnect
       $term connect $chosen
@@ -111,14 +129,7 @@ proc plan_arrival {terms target buffer buffer_delay location name} {
       insert_buffer -buffer_cell $buffer -net [$chosen getName] -load_pins $pins -location $location \
         -buffer_name ${name}_lead -net_name ${name}_lead
     }
-    # A leaf buffer left without loads goes.
-    set old [driver_of $leaf]
-    if {$old ne "" && [llength [$leaf getITerms]] == 1} {
-      set old_inst [$old getInst]
-      foreach term [$old_inst getITerms] { if {[$term getNet] ne "NULL"} { $term disconnect } }
-      odb::dbInst_destroy $old_inst
-      odb::dbNet_destroy $leaf
-    }
+    foreach net $before { drop_unloaded $net }
     estimate_parasitics -placement
   }
   return [expr {$chosen ne $leaf}]
