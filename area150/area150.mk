@@ -202,6 +202,13 @@ area150-port-clocks: area150-timing
 	$(call area150_port_clocks,$(FAST_CORNER),fast,$(FAST_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_fast.txt) || status=1; \
 	exit $$status
 
+# The window on sign-off's extraction, held to the pending row
+AREA150_PORT_ROW := release_1v7_port_registers
+AREA150_PORT_ALLOW := slow:0.110:u_front_end.input_first,u_front_end.input_beam[3],u_front_end.input_beam[4],u_front_end.input_beam[5]
+.PHONY: area150-port-window
+area150-port-window: area150-timing
+	$(call port_window,$(AREA150_FINAL),$(AREA150_SDC_FUNC),$(AREA150_SIGNOFF_OUT)/parasitics,$(AREA150_DIR)/port_window,$(AREA150_PORT_ROW),$(AREA150_PORT_ALLOW))
+
 area150-port-clocks-fails: area150-timing
 	mkdir -p $(AREA150_FLOW)/checks
 	if $(call area150_port_clocks,$(SLOW_CORNER),slow,$(SLOW_LIBS),0.01,$(AREA150_FLOW)/checks/port_clocks_tight.txt) \
@@ -264,12 +271,7 @@ area150-own-checks:
 	$(MAKE) --no-print-directory area150-spares
 	$(MAKE) --no-print-directory area150-placed-paths
 	$(MAKE) --no-print-directory area150-paths
-	$(MAKE) --no-print-directory area150-port-clocks AREA150_SPEF_DIR=$(AREA150_SIGNOFF_OUT)/parasitics AREA150_SPEF_PREFIX= \
-	  > $(AREA150_DIR)/port_clocks.log 2>&1 || { grep '^FAIL .* port registers more than 0.1 ns from the mean arrival' \
-	  $(AREA150_DIR)/port_clocks.log && grep -q '^release_1v7_port_registers ' signoff/pending; } \
-	  || { tail -20 $(AREA150_DIR)/port_clocks.log; exit 1; }
-	grep -E '^(clk|pclk): ' $(AREA150_DIR)/port_clocks.log
-	$(MAKE) --no-print-directory area150-port-clocks-fails AREA150_SPEF_DIR=$(AREA150_SIGNOFF_OUT)/parasitics AREA150_SPEF_PREFIX=
+	$(MAKE) --no-print-directory area150-port-window
 
 # POWER
 # Sign-off's workload power split by unit, category and clock gate, and the idle run beside it

@@ -169,6 +169,15 @@ s150-own-checks:
 	  OWN_RTL="$(S150_RTL)" OWN_DIR=$(S150_DIR)/own SIGNOFF_OUT=$(S150_SIGNOFF_OUT) TRUNK_RECORD=runs/clock_trunks_150.txt \
 	  OWN_CHAINS=$(S150_FLOW)/scan_chains.txt SDC_FUNC=$(S150_SDC_FUNC) SDC_SHIFT=$(S150_SDC_SHIFT) OWN_SDC_DIR=$(S150_SDC_DIR)
 	$(MAKE) --no-print-directory s150-spares
+	$(MAKE) --no-print-directory s150-port-window
+
+# PORT REGISTER WINDOW
+# On sign-off's extraction, held to the pending row
+S150_PORT_ROW := release_1v3_link_registers
+S150_PORT_ALLOW :=
+.PHONY: s150-port-window
+s150-port-window: s150-timing
+	$(call port_window,$(S150_FINAL),$(S150_SDC_FUNC),$(S150_SIGNOFF_OUT)/parasitics,$(S150_DIR)/port_window,$(S150_PORT_ROW),$(S150_PORT_ALLOW))
 
 # POWER
 s150-power: $(S150_FINAL).v

@@ -237,6 +237,13 @@ eco2-own-checks:
 	  OWN_CHAINS=$(S150_FLOW)/scan_chains.txt SDC_FUNC=$(S150_SDC_FUNC) SDC_SHIFT=$(S150_SDC_SHIFT) OWN_SDC_DIR=$(S150_SDC_DIR)
 	$(MAKE) --no-print-directory eco2-trunks
 	$(MAKE) --no-print-directory eco2-spares
+	$(MAKE) --no-print-directory eco2-port-window
+
+# PORT REGISTER WINDOW
+# On sign-off's extraction, held to the pending row, which release 1.4 shares with release 1.3
+.PHONY: eco2-port-window
+eco2-port-window: eco2-timing
+	$(call port_window,$(ECO2_FINAL),$(S150_SDC_FUNC),$(ECO2_SIGNOFF_OUT)/parasitics,$(ECO2_DIR)/port_window,$(S150_PORT_ROW),$(S150_PORT_ALLOW))
 
 # The trunk record of release 1.4 must equal release 1.3's but for the line that names its DEF.
 .PHONY: eco2-trunks
