@@ -1,7 +1,7 @@
 VIRDEN-CTM design review
 ========================
 
-Each finding below is a case that failed when worked through the plan, with the fix now in the plan and the test or run that exercises it. Tests are runs of the top-level testbench, named by their plusargs (doc/verification.rst lists them).
+Each finding below is a case that failed when worked through the plan, with the fix now in the plan and the test or run that exercises it. Tests are runs of the top-level testbench, named by their plusargs (the verification notes list them).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ Each finding below is a case that failed when worked through the plan, with the 
 Further cases
 -------------
 
-These five cases were found in the plan after the table above was closed. Their fixes are in the plan and in doc/interface.rst.
+These five cases were found in the plan after the table above was closed. Their fixes are in the plan and in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ These two cases were found in the views of release 1.0 when they were read as a 
 Release 1.2
 -----------
 
-These cases were found in the plan of release 1.2, the power recovery, before its RTL was written. Each fix is in the plan (doc/plan.rst, Release 1.2 sources) and in release 1.2's RTL and flow.
+These cases were found in the plan of release 1.2, the power recovery, before its RTL was written. Each fix is in the plan (Release 1.2 sources) and in release 1.2's RTL and flow.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ These cases were found in the plan of release 1.2, the power recovery, before it
 Release 1.3
 -----------
 
-These cases were found in the plan of release 1.3, the 150 MHz grade, before its RTL was written. Each fix is in the plan (doc/plan.rst, Release 1.3 sources) and in release 1.3's RTL, constraints and flow.
+These cases were found in the plan of release 1.3, the 150 MHz grade, before its RTL was written. Each fix is in the plan (Release 1.3 sources) and in release 1.3's RTL, constraints and flow.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ VIRDEN-CTM plan
 
 VIRDEN-CTM turns beamformed A-scans into a minimum-thickness map. Samples enter on the west edge, where the interface gate finds the interface echo and three backwall gates capture 256-sample windows. A lane array in the middle of the block correlates echo 1 with echo 2 and echo 2 with echo 3. East of the array the two peaks are fitted to a fraction of a sample, converted to thickness and folded into a rolling grid of 128 encoder rows by 64 beams, and completed rows stream out on the east edge.
 
-The block is one flat level, ``virden_ctm``, on IHP SG13G2 at 130 MHz. It has about 105,000 instances and 12 SRAM macros. This plan refines VIRDEN-CTM architecture and holds where the two differ. The behaviour at the ports and registers is specified in doc/interface.rst.
+The block is one flat level, ``virden_ctm``, on IHP SG13G2 at 130 MHz. It has about 105,000 instances and 12 SRAM macros. This plan refines VIRDEN-CTM architecture and holds where the two differ. The behaviour at the ports and registers is specified in the interface specification (VIRDEN-CTM interface).
 
 Units
 -----
@@ -67,7 +67,7 @@ LANES P   Pass cycles  Beam cycles Unused lag slots Largest G_3 - G_1
 64    3   128          768         0                496
 ===== === ============ =========== ================ =======================
 
-A beam claims one of the two buffer sets when its first window opens (G_1) and returns it after the correlator's last read. Capture and hand-over add 16 cycles after the last window sample, the latency that doc/interface.rst uses. With a beam interval I at least the beam cycles B, the correlator is idle when a set completes, so the set of beam N is free G_3 + 256 + 16 + B cycles after its ``bf_first``. Beam N + 2 claims a set at 2I + G_1, and no beam is dropped while
+A beam claims one of the two buffer sets when its first window opens (G_1) and returns it after the correlator's last read. Capture and hand-over add 16 cycles after the last window sample, the latency that the interface specification uses. With a beam interval I at least the beam cycles B, the correlator is idle when a set completes, so the set of beam N is free G_3 + 256 + 16 + B cycles after its ``bf_first``. Beam N + 2 claims a set at 2I + G_1, and no beam is dropped while
 
     G_3 + 256 - G_1 + 16 <= 2I - B
 
@@ -274,7 +274,7 @@ Resets
 
 The clk domain also reads the synchronized pclk reset as data. While it is low the front end takes no new beam context. The register block needs no such flag for the clk domain, because the status it reads comes from clk-domain flip-flops that hold their reset values while that domain is in reset. Because the clocks are synchronous, these paths are timed like the other crossings.
 
-In scan test (``test_mode`` = 1) the synchronizers are bypassed, so the tester controls both resets directly. The behaviour at the ports under each reset, and the minimum reset lengths, are given in doc/interface.rst (Resets).
+In scan test (``test_mode`` = 1) the synchronizers are bypassed, so the tester controls both resets directly. The behaviour at the ports under each reset, and the minimum reset lengths, are given in the interface specification (Resets).
 
 Modes and scan
 --------------
@@ -383,7 +383,7 @@ Release 1.5 is a fifth tree, built by band256/band256.mk:
 Grid memories
 ~~~~~~~~~~~~~
 
-Row r and beam b go to bank r mod 4, at word {r[7:2], b[5:2]} and cell b[1:0] of the word, written through the bit mask. A bank holds 64 rows of 16 words. After ``rst_n`` the grid writes 0xFFFF to all 1,024 words of every bank in parallel, which takes 1,024 cycles, longer than a beam's 768. The first result can reach the grid no earlier than 1,024 + L cycles after the first ``bf_first`` (doc/interface.rst, Grid and row stream), so the clear is done first, by L cycles.
+Row r and beam b go to bank r mod 4, at word {r[7:2], b[5:2]} and cell b[1:0] of the word, written through the bit mask. A bank holds 64 rows of 16 words. After ``rst_n`` the grid writes 0xFFFF to all 1,024 words of every bank in parallel, which takes 1,024 cycles, longer than a beam's 768. The first result can reach the grid no earlier than 1,024 + L cycles after the first ``bf_first`` (VIRDEN-CTM interface, Grid and row stream), so the clear is done first, by L cycles.
 
 ======== =================== ===== ============= =============
 Macro    Size (um)           Count Each (um²)    Total (um²)

@@ -53,12 +53,12 @@ Sources
 -------
 
 - Release 1.0 is built from ``rtl/``, ``constraints/`` and the stage scripts of ``flow/``.
-- Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in ``eco/eco1/`` that make applies to a copy in ``build/eco1/src/``, and its layout comes from a script on release 1.0's final database (doc/integration.rst, Release 1.1).
-- Releases 1.2 and 1.3 are third and fourth trees. Make builds a copy in ``build/lp/src/`` from release 1.0's sources, the ECO 1.1 patches and ``lp/rtl.patch``, and one in ``build/s150/src/`` from that with ``s150/rtl.patch`` and ``s150/bench.patch``. It lays each out from synthesis with the stage scripts of ``flow/`` and the files of ``lp/flow/`` (and then ``s150/flow/``) in their place (doc/plan.rst, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from ``s150/constraints/``.
-- Release 1.4 is release 1.3's routed database changed in metal. Make copies release 1.3's sources into ``build/eco2/src/`` with the patches of ``eco/eco2/``, and the ECO stage of ``eco/eco2/`` maps the change onto release 1.3's spare cells and splices its wiring into release 1.3's final DEF (doc/integration.rst, Release 1.4).
-- Release 1.5 is a fifth tree. Make copies release 1.4's sources into ``build/band256/src/`` with the patches of ``band256/``, and lays the copy out from synthesis in its own outline with the stage scripts of ``flow/`` and the files of ``lp/flow/`` and then ``band256/flow/`` in their place, against ``band256/constraints/`` (doc/plan.rst, Release 1.5).
-- Release 1.6 is a sixth tree. Make copies release 1.4's sources into ``build/area/src/`` with ``area/rtl.patch`` alone, synthesizes the copy with the q-only flip-flop allowed and lays it out in its own outline with the files of ``lp/flow/`` and then ``area/flow/`` in the place of ``flow/``'s, against ``area/constraints/`` (doc/plan.rst, Release 1.6).
-- Release 1.7 is a seventh tree. Make copies release 1.6's sources into ``build/area150/src/`` with no patch, synthesizes them with release 1.3's 150 MHz settings and lays them out in release 1.6's outline and pins with the files of ``lp/flow/``, ``area/flow/`` and then ``area150/flow/`` in the place of ``flow/``'s, against ``area150/constraints/`` (doc/plan.rst, Release 1.7).
+- Release 1.1 keeps release 1.0's RTL and scripts. Its changes are patches in ``eco/eco1/`` that make applies to a copy in ``build/eco1/src/``, and its layout comes from a script on release 1.0's final database (VIRDEN-CTM integration notes, Release 1.1).
+- Releases 1.2 and 1.3 are third and fourth trees. Make builds a copy in ``build/lp/src/`` from release 1.0's sources, the ECO 1.1 patches and ``lp/rtl.patch``, and one in ``build/s150/src/`` from that with ``s150/rtl.patch`` and ``s150/bench.patch``. It lays each out from synthesis with the stage scripts of ``flow/`` and the files of ``lp/flow/`` (and then ``s150/flow/``) in their place (VIRDEN-CTM plan, Release 1.2 sources and Release 1.3 sources). Release 1.3 reads its own constraints from ``s150/constraints/``.
+- Release 1.4 is release 1.3's routed database changed in metal. Make copies release 1.3's sources into ``build/eco2/src/`` with the patches of ``eco/eco2/``, and the ECO stage of ``eco/eco2/`` maps the change onto release 1.3's spare cells and splices its wiring into release 1.3's final DEF (VIRDEN-CTM integration notes, Release 1.4).
+- Release 1.5 is a fifth tree. Make copies release 1.4's sources into ``build/band256/src/`` with the patches of ``band256/``, and lays the copy out from synthesis in its own outline with the stage scripts of ``flow/`` and the files of ``lp/flow/`` and then ``band256/flow/`` in their place, against ``band256/constraints/`` (VIRDEN-CTM plan, Release 1.5).
+- Release 1.6 is a sixth tree. Make copies release 1.4's sources into ``build/area/src/`` with ``area/rtl.patch`` alone, synthesizes the copy with the q-only flip-flop allowed and lays it out in its own outline with the files of ``lp/flow/`` and then ``area/flow/`` in the place of ``flow/``'s, against ``area/constraints/`` (VIRDEN-CTM plan, Release 1.6).
+- Release 1.7 is a seventh tree. Make copies release 1.6's sources into ``build/area150/src/`` with no patch, synthesizes them with release 1.3's 150 MHz settings and lays them out in release 1.6's outline and pins with the files of ``lp/flow/``, ``area/flow/`` and then ``area150/flow/`` in the place of ``flow/``'s, against ``area150/constraints/`` (VIRDEN-CTM plan, Release 1.7).
 
 Layouts
 -------
@@ -486,7 +486,7 @@ Flat timing across a hierarchy has nothing to judge here, because the block is o
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um² and the macro area 868,149 um², so 62 % utilization needs a core of 3.972 mm², which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 to 1.6 change it only through patches (``eco/eco1/``, ``lp/rtl.patch``, ``s150/rtl.patch``, ``eco/eco2/rtl.patch``, ``band256/rtl.patch``, ``area/rtl.patch``), applied to copies. Release 1.6's outline was fixed at its RTL freeze (commit c526808) as the largest 2:1 die under its 3.75 mm² ceiling: its scan-mapped netlist measures 1,322,297 um² on the floorplan, its spares and ties 7,403 um² and its macros 868,149 um², which fill the core of 5,621 sites by 350 rows to 61.57 % (doc/plan.rst, Release 1.6). Release 1.5's outline was fixed at its own RTL freeze (commit eac820b): its scan-mapped netlist measures 1,478,823 um² on the floorplan, its spares and ties about 7,900 um² and its macros 1,323,524 um², so 62 % needs a core of 4.533 mm², which the 2:1 outline of 3071.56 x 1535.78 um gives (doc/plan.rst, Release 1.5).
+The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um² and the macro area 868,149 um², so 62 % utilization needs a core of 3.972 mm², which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 to 1.6 change it only through patches (``eco/eco1/``, ``lp/rtl.patch``, ``s150/rtl.patch``, ``eco/eco2/rtl.patch``, ``band256/rtl.patch``, ``area/rtl.patch``), applied to copies. Release 1.6's outline was fixed at its RTL freeze (commit c526808) as the largest 2:1 die under its 3.75 mm² ceiling: its scan-mapped netlist measures 1,322,297 um² on the floorplan, its spares and ties 7,403 um² and its macros 868,149 um², which fill the core of 5,621 sites by 350 rows to 61.57 % (VIRDEN-CTM plan, Release 1.6). Release 1.5's outline was fixed at its own RTL freeze (commit eac820b): its scan-mapped netlist measures 1,478,823 um² on the floorplan, its spares and ties about 7,900 um² and its macros 1,323,524 um², so 62 % needs a core of 4.533 mm², which the 2:1 outline of 3071.56 x 1535.78 um gives (VIRDEN-CTM plan, Release 1.5).
 
 
 Release 1.6 area
@@ -538,7 +538,7 @@ Release 1.6 takes 140,079 um² of scan-mapped cells out of release 1.4's RTL at 
      - 1,322,297
      - -140,079
 
-The resolved 22-bit product took 109,499 um² out and the shared template leaf 34,241 um², and the q-only master in synthesis 4,418 um² more after the inverters that it adds back. Release 1.2's single accumulate lies within synthesis's own scatter of a few thousand um², and the area goal of synthesis changed nothing. The levers are measured one by one in doc/plan.rst, Release 1.6.
+The resolved 22-bit product took 109,499 um² out and the shared template leaf 34,241 um², and the q-only master in synthesis 4,418 um² more after the inverters that it adds back. Release 1.2's single accumulate lies within synthesis's own scatter of a few thousand um², and the area goal of synthesis changed nothing. The levers are measured one by one in the plan (VIRDEN-CTM plan, Release 1.6).
 
 
 Release 1.7 levers
@@ -594,20 +594,20 @@ Open items
 
 ``signoff/pending`` holds two rows of the project's own, which sign-off does not judge: the link registers of releases 1.3 and 1.4, and release 1.7's west input registers, against the plan's 0.1 ns window. The locked cells limit of 210,000 is a ceiling at twice the planned size of about 105,000 instances, and the planned size is judged under Targets and results, Size. What remains is listed here and in the documents:
 
-- Mutants that no port shows, argued in doc/verification.rst: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch ``tracking`` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had. Its bench lines now catch ``ev_amplitude`` without its reset, three more (``beam_open`` set on completion, ``job_loaded`` inverted, a state test in the converter's ``flat_q``) are argued with proofs of the units concerned, now kept in ``tests/proofs/`` (``make s150-proofs``, and ``make s150-proofs-fails`` on a visible mutant of each unit), and ``group_accumulate`` without its reset is argued and compared in simulation only, since no port shows it and no bench test can catch it (run r15, doc/verification.rst).
+- Mutants that no port shows, argued in the verification notes: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch ``tracking`` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had. Its bench lines now catch ``ev_amplitude`` without its reset, three more (``beam_open`` set on completion, ``job_loaded`` inverted, a state test in the converter's ``flat_q``) are argued with proofs of the units concerned, now kept in ``tests/proofs/`` (``make s150-proofs``, and ``make s150-proofs-fails`` on a visible mutant of each unit), and ``group_accumulate`` without its reset is argued and compared in simulation only, since no port shows it and no bench test can catch it (run r15, VIRDEN-CTM verification).
 - Release 1.3's link registers lie -0.103 to +0.111 ns from the mean clock arrival at slow (-0.096 to +0.082 ns at fast), 11 ps outside the plan's 0.1 ns at slow (run r13, signoff/pending). Four further layouts reached 0.106 ns at best. Sign-off's own bound holds. Release 1.4 keeps release 1.3's clock tree unchanged, and with it the same figures.
 - The worst setup path at slow of releases 1.3 and 1.4 is the recovery of the synchronized ``rst_n`` into the converter (+0.057 ns in both). We did not give the reset tree its own margin.
 - Release 1.4's new and branched nets read at most 0.494 ns of transition on the ECO's estimate at slow (``product_q[21]``, whose branch runs about 200 um to spare cluster 31), against the plan's 0.5 ns, and sign-off's electrical check passes at 0.8 ns. The ECO's cluster roles are fixed in ``eco/eco2/eco2_patch.py`` by the numbers of release 1.3's spare report, so the stage fits release 1.3's layout alone.
 - Release 1.4's ECO routes each branch from a pin of its net. Where the router could reach that pin only next to the via already on it, the stage takes the next of four pins of the net (run r16). Sign-off's routing check and DRC pass on the result, and no net needed a layer above Metal3.
 - Release 1.2 leaves 1,483 flip-flops ungated, which take 8.0 mW at the workload (r11): 3.9 mW in the status block, encoder, register block and row FIFO and 2.4 mW in the front end. The register block's loads come straight from the AXI write ports and the row FIFO's skid and link registers' from ``gs_ready``, and no gate enable may come from a port. The status counters change on many conditions, and we did not gate them.
 - Release 1.2's clock trunks are 35 % longer than release 1.0's (162.8 mm against 120.8 mm), because every gate takes a trunk. Its clock power fell by gating alone.
-- The flow's final timing stage reads the parasitics before the constraints in every release (run r15), so that its port budgets count from the mean clock arrival with wires, as sign-off's do. Read the other way round it gave -0.120 ns at slow on release 1.3's layout, where sign-off reads +0.057 ns. At slow it now reads +0.879, +0.879, +0.456 and +0.112 ns on the layouts of releases 1.0 to 1.3, against sign-off's +0.869, +0.867, +0.401 and +0.057 ns. The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (doc/integration.rst, Hand-off views).
+- The flow's final timing stage reads the parasitics before the constraints in every release (run r15), so that its port budgets count from the mean clock arrival with wires, as sign-off's do. Read the other way round it gave -0.120 ns at slow on release 1.3's layout, where sign-off reads +0.057 ns. At slow it now reads +0.879, +0.879, +0.456 and +0.112 ns on the layouts of releases 1.0 to 1.3, against sign-off's +0.869, +0.867, +0.401 and +0.057 ns. The flow's own timing and ECO stages extract with the layout tool's extractor, which reads about 70 ps of setup slower than sign-off at the slow corner. The hand-off SPEF is sign-off's extraction and gives sign-off's slack (VIRDEN-CTM integration notes, Hand-off views).
 - The LVS netlists of the hand-off are not run through the kit's LVS here. Sign-off's LVS checks the GDS against the layout database.
 - Release 1.5's least hold is +0.073 ns at fast, on the grid's bank enable into a 1024x64 read enable, and its worst data transition is 0.796 ns against 0.8 ns at slow (run r19). Both pass sign-off with little room.
 - Release 1.5's bench sees a result reach the grid only by its effect at the ports (a link word, a drop bit, a completed FLUSH), because sign-off's bench may not reach inside the design. L (67 cycles) and the edges at the grid were read once with a probe in a scratch copy of the bench, which is not kept. The bench allows GRID_READY 16 cycles after the 1,024-cycle clear, a figure of the bench alone, and logs the margin of the earliest first beam without a bound on it. Its twelve runs are sign-off's limit, so a later case must join a run.
-- Release 1.5's mutant survivors are release 1.4's (``count_down`` and ``group_first`` without reset, a clock gate's test pin stuck at 1, and ``beam_open``, which release 1.3's unit proof answers, ``make s150-proofs``). No drawn mutant lands in the band's widths, which the three hand-made mutants judge instead (doc/verification.rst, Release 1.5).
+- Release 1.5's mutant survivors are release 1.4's (``count_down`` and ``group_first`` without reset, a clock gate's test pin stuck at 1, and ``beam_open``, which release 1.3's unit proof answers, ``make s150-proofs``). No drawn mutant lands in the band's widths, which the three hand-made mutants judge instead (VIRDEN-CTM verification, Release 1.5).
 - Release 1.5's power and idle figures come from zero-delay activity, as in every release, so glitch power is left out.
-- Release 1.6's mutant survivor 97 (``sum_valid`` of lane 45 stuck at 1) is not equivalent: after a pass the lane's accumulator drifts before the peak search's neighbour fetch. The lane pair proof refutes it, but the locked testbench shows no difference at the ports, so it stays a miss of that bench (doc/verification.rst, Release 1.6).
+- Release 1.6's mutant survivor 97 (``sum_valid`` of lane 45 stuck at 1) is not equivalent: after a pass the lane's accumulator drifts before the peak search's neighbour fetch. The lane pair proof refutes it, but the locked testbench shows no difference at the ports, so it stays a miss of that bench (VIRDEN-CTM verification, Release 1.6).
 - Release 1.6's lane pair proof covers one pair and took the front end's clamp (no sample of -2048) and the broadcast's equal taps for a pair as assumptions. Release 1.7's proofs now cover both at the units' ports (``make area150-proofs``), but not the path from the front end through the echo buffers to the lane pair. The product identity is checked in one bounded step from a free state.
 - Release 1.6's least hold is +0.085 ns at fast, on an echo memory address, and its worst data transition 0.763 ns against 0.8 ns at slow, at a hold buffer's input (run r22).
 - Release 1.6 fills its core to 61.57 % on the floorplan, 0.43 points under 62 %, because the largest 2:1 die under the ceiling was kept for the spare grid of 102 clusters.
@@ -616,7 +616,7 @@ Open items
 - Release 1.7's operand clock lead reaches -0.05 to 0.31 ns of the planned 0.5 ns, because a lead buffer may not hang on a clock gate's output net. The template leaf, behind its gate, gains least.
 - The plan's routing bars (+0.3 ns placed on the lane and SRAM classes, +0.5 ns on the reset and port classes) were not met at placement without setup repair by any variant under 62.5 %. The layouts were routed with repair and judged on their routed figures (run r24).
 - Release 1.7's flow keeps the ``gs_ready`` cone out of hold repair at the tree and ECO stages, because the flow's two-corner session padded it where the final timing, one corner at a time, gives it +0.37 ns of hold at fast (run r25). Its global route stage, release 1.0's, pads the cone all the same. The cause is the next item.
-- Every release's global route and ECO stages read the constraints before their parasitics, so the register that the port budgets count from is picked on unloaded wires, and every two-corner session of the flow derates the fast corner as the slow one (run r27). In release 1.7 the first put the port budgets 0.13 ns early at fast at the global route stage, whose hold repair then padded the ``gs_ready`` and ``bf_*`` paths, and release 1.7's worst setup path (``bf_sample[8]``, +0.083 ns) runs through that padding. In releases 1.0 to 1.6 the early pick moved the budgets by 0.005 to 0.042 ns at fast. The second takes about 0.05 ns of hold at fast from every port path in every release. A trial layout of release 1.7's sources with each corner's budgets gains 0.17 ns at slow on both port classes and reads +0.127 ns of setup in sign-off (``make budgets-trial``). The change is recorded for the next release and is in no released tree (doc/plan.rst, Next release).
+- Every release's global route and ECO stages read the constraints before their parasitics, so the register that the port budgets count from is picked on unloaded wires, and every two-corner session of the flow derates the fast corner as the slow one (run r27). In release 1.7 the first put the port budgets 0.13 ns early at fast at the global route stage, whose hold repair then padded the ``gs_ready`` and ``bf_*`` paths, and release 1.7's worst setup path (``bf_sample[8]``, +0.083 ns) runs through that padding. In releases 1.0 to 1.6 the early pick moved the budgets by 0.005 to 0.042 ns at fast. The second takes about 0.05 ns of hold at fast from every port path in every release. A trial layout of release 1.7's sources with each corner's budgets gains 0.17 ns at slow on both port classes and reads +0.127 ns of setup in sign-off (``make budgets-trial``). The change is recorded for the next release and is in no released tree (VIRDEN-CTM plan, Next release).
 - On input paths no common clock path is removed between the register that the budgets count from and the capturing register, so at fast their data must cover the tree's early and late spread, the uncertainty and the flow's 0.1 ns hold margin. Even with each corner's budgets, some take a delay cell of about 0.9 ns at slow (run r27).
 - Not run: the kit's extra DRC and density rules, the kit's LVS on the hand-off netlists and power from delay-annotated activity, on any release, and seeded mutant draws on release 1.7.
 

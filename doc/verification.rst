@@ -886,7 +886,7 @@ Not checked
 Release 1.7
 -----------
 
-Release 1.7 is release 1.6 at 150 MHz in release 1.6's footprint. Its RTL is release 1.6's, since no RTL lever was taken (doc/plan.rst, Release 1.7), so make copies build/area/src to build/area150/src with no patch, and the design description sets every run at 6.666 ns and 13.332 ns. The testbench is release 1.4's, locked. No port, register map entry or cycle count changes, so no case or bench line was added.
+Release 1.7 is release 1.6 at 150 MHz in release 1.6's footprint. Its RTL is release 1.6's, since no RTL lever was taken (VIRDEN-CTM plan, Release 1.7), so make copies build/area/src to build/area150/src with no patch, and the design description sets every run at 6.666 ns and 13.332 ns. The testbench is release 1.4's, locked. No port, register map entry or cycle count changes, so no case or bench line was added.
 
 The locked bench passes its eleven runs on the RTL at 6.666 ns, and sign-off's gate-level runs pass on the synthesized and routed netlists (run r25). The routed netlist is EQUIVALENT to the RTL (``make area150-equivalence``).
 
