@@ -29,9 +29,10 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 # REPAIR
 # Limits, then setup at the slow corner and hold at both, against the margin that the flow keeps.
+# Limits keep the flow's margins too, since sign-off's extraction reads slews above this one.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 # Hold repair also pads ends that already meet the margin narrowly, so it runs only where an end
 # is below the margin at either corner.
