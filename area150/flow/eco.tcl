@@ -156,9 +156,10 @@ set masters [masters_now]
 remove_fillers
 
 # CLOCK SLEW
-# A clock net whose far pins read above the bound on sign-off's extraction, with the largest tree
-# buffer as its driver, is split: the loads beyond the median distance from the driver take a
-# buffer of the same size at their centre.
+# A clock net whose far pins read above the bound on sign-off's extraction is split: its driver
+# becomes the largest tree buffer, and the loads beyond the median distance from it take another
+# at their centre. An upper net's driver can be the smallest, since the tree sized it before the
+# SRAM and port leads were hung on its net.
 set split 0
 foreach net [clock_network] {
   set driver ""
@@ -183,9 +184,8 @@ foreach net [clock_network] {
   set centre [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
   incr split
-  # A clock gate's output net takes the largest tree buffer.
-  set master [[$driver getMaster] getName]
-  if {$master ni $tree_buffers} { set master [lindex $tree_buffers end] }
+  if {[[$driver getMaster] getName] in $tree_buffers} { replace_cell [$driver getName] [lindex $tree_buffers end] }
+  set master [lindex $tree_buffers end]
   insert_buffer -buffer_cell $master -net [$net getName] -load_pins [lmap load $far { lindex $load 2 }] \
     -location $centre -buffer_name clock_split_$split -net_name clock_split_$split
   set branch [[lindex [lindex $far 0] 1] getNet]
@@ -241,9 +241,13 @@ if {[dict get $middle setup_slow] < 0 || min([dict get $middle hold_fast], [dict
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  ready_cone_touch 1
-  repair_timing -hold -hold_margin $eco_hold_margin
-  ready_cone_touch 0
+  # Hold is repaired again only where it fell short. Repair also pads ends that meet the margin
+  # narrowly, and this round's buffers land among finished wiring, where the router may not clear them.
+  if {min([dict get $middle hold_fast], [dict get $middle hold_slow]) < $eco_hold_margin} {
+    ready_cone_touch 1
+    repair_timing -hold -hold_margin $eco_hold_margin
+    ready_cone_touch 0
+  }
   set touched [lsort -unique [concat $touched [place_and_route [changed_since $round]]]]
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]

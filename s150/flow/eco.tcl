@@ -99,9 +99,10 @@ set masters [masters_now]
 remove_fillers
 
 # CLOCK SLEW
-# A clock net whose far pins read above the bound on sign-off's extraction, with the largest tree
-# buffer as its driver, is split: the loads beyond the median distance from the driver take a
-# buffer of the same size at their centre.
+# A clock net whose far pins read above the bound on sign-off's extraction is split: its driver
+# becomes the largest tree buffer, and the loads beyond the median distance from it take another
+# at their centre. An upper net's driver can be the smallest, since the tree sized it before the
+# SRAM and port leads were hung on its net.
 set split 0
 foreach net [clock_network] {
   set driver ""
@@ -126,7 +127,8 @@ foreach net [clock_network] {
   set centre [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
     [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
   incr split
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] -load_pins [lmap load $far { lindex $load 2 }] \
+  if {[[$driver getMaster] getName] in $tree_buffers} { replace_cell [$driver getName] [lindex $tree_buffers end] }
+  insert_buffer -buffer_cell [lindex $tree_buffers end] -net [$net getName] -load_pins [lmap load $far { lindex $load 2 }] \
     -location $centre -buffer_name clock_split_$split -net_name clock_split_$split
   set branch [[lindex [lindex $far 0] 1] getNet]
   if {![llength [clock_sinks $branch]]} { assign_ndr -ndr clock_trunk -net [$branch getName] }
