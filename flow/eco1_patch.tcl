@@ -68,14 +68,27 @@ proc past_buffers {net} {
 }
 
 # CONES
+# A port whose first cell is logic, such as an inverter that repair put there, takes a buffer of
+# its own for the cone, so that no new gate hangs on the port.
 source $env(ECO_CONES)
 set nets [dict create]
+set added {}
+set port_buffers 0
 foreach leaf $eco_leaves {
   lassign $leaf name kind reference pin
   if {$kind eq "port"} {
     set bterm [$block findBTerm $reference]
     if {$bterm eq "NULL"} { error "no port $reference" }
-    dict set nets $name [past_buffers [$bterm getNet]]
+    set net [past_buffers [$bterm getNet]]
+    if {$net eq [$bterm getNet]} {
+      set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${eco_prefix}_port_[incr port_buffers]"]
+      set out [odb::dbNet_create $block "${eco_prefix}_port_net_$port_buffers"]
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      lappend added $inst
+      set net $out
+    }
+    dict set nets $name $net
     continue
   }
   if {![dict exists $registers $reference]} { error "no register $reference in the released design" }
@@ -89,7 +102,6 @@ foreach leaf $eco_leaves {
   dict set nets $name $net
 }
 
-set added {}
 set count 0
 foreach cell $eco_cells {
   lassign $cell name master_name pins
