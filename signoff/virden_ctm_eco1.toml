@@ -18,24 +18,23 @@ start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The cells of the old cones that no longer drive anything, as the patch stage lists them
 except = [
-  "rebuffer8042", "rebuffer8043", "rebuffer8044", "rebuffer8045", "rebuffer14373",
-  "u_converter._3465_", "u_converter._3466_", "u_converter._3467_", "u_converter._3468_",
-  "u_converter._3469_", "u_converter._3470_", "u_converter._3471_", "u_converter._4492_",
-  "u_converter._4592_", "u_converter._4593_", "u_converter._4594_", "u_converter._4595_",
-  "u_converter._4596_", "u_converter._4597_", "u_converter._4598_", "u_converter._4599_",
-  "u_converter._4600_", "u_converter._4601_", "u_converter._4602_", "u_converter._4603_",
-  "u_converter._4604_", "u_converter._4605_", "u_converter._4606_", "u_converter._4607_",
-  "u_converter._4608_", "u_converter._4609_", "u_converter._4610_", "u_converter._4802_",
-  "u_register_block._1270_", "u_register_block._1626_", "u_register_block._1627_",
-  "u_register_block._1628_", "u_register_block._1629_", "u_register_block._1630_",
-  "u_register_block._1631_", "u_register_block._1632_", "u_register_block._1633_",
-  "u_register_block._1634_", "u_register_block._1635_", "u_register_block._1636_",
-  "u_register_block._1637_", "u_register_block._1638_", "u_register_block._1639_",
-  "u_register_block._1640_", "u_register_block._1641_", "u_register_block._1642_",
-  "u_register_block._1643_", "u_register_block._1644_", "u_register_block._1645_",
-  "u_register_block._1646_", "u_register_block._1647_", "u_register_block._1648_",
-  "u_register_block._1649_", "u_register_block._1650_", "u_register_block._1651_",
-  "u_register_block._1652_"
+  "rebuffer9130", "u_converter._3337_", "u_converter._3338_", "u_converter._3339_",
+  "u_converter._3340_", "u_converter._3341_", "u_converter._3342_", "u_converter._3343_",
+  "u_converter._4438_", "u_converter._4439_", "u_converter._4440_", "u_converter._4441_",
+  "u_converter._4442_", "u_converter._4443_", "u_converter._4444_", "u_converter._4445_",
+  "u_converter._4446_", "u_converter._4447_", "u_converter._4448_", "u_converter._4449_",
+  "u_converter._4450_", "u_converter._4451_", "u_converter._4452_", "u_converter._4453_",
+  "u_converter._4454_", "u_converter._4455_", "u_converter._4456_", "u_converter._4457_",
+  "u_converter._4458_", "u_register_block._1237_", "u_register_block._1594_",
+  "u_register_block._1617_", "u_register_block._1742_", "u_register_block._1743_",
+  "u_register_block._1744_", "u_register_block._1745_", "u_register_block._1746_",
+  "u_register_block._1747_", "u_register_block._1748_", "u_register_block._1749_",
+  "u_register_block._1750_", "u_register_block._1751_", "u_register_block._1752_",
+  "u_register_block._1753_", "u_register_block._1754_", "u_register_block._1755_",
+  "u_register_block._1756_", "u_register_block._1757_", "u_register_block._1758_",
+  "u_register_block._1759_", "u_register_block._1760_", "u_register_block._1761_",
+  "u_register_block._1762_", "u_register_block._1763_", "u_register_block._1764_",
+  "u_register_block._1765_", "u_register_block._1766_", "u_register_block._1767_"
 ]
 reason = "the ECO replaces the fan-in cones of the changed registers, and the cells of the old cones that nothing reads any more are removed"
 
