@@ -40,6 +40,29 @@ if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# PORT BUFFERS
+# Repair can leave some loads of an input port's buffer on the port's own net, as it did with the
+# first stage of prst_n's synchronizer. Those loads take a buffer of their own beside the port.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+  set buffered 0
+  set pins {}
+  foreach term [$net getITerms] {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$term getInst] getMaster] getName]]} {
+      set buffered 1
+    } else {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+    }
+  }
+  if {!$buffered || ![llength $pins]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -load_pins $pins \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name port_buffer -net_name port_buffer
+  puts "eco: [llength $pins] loads of port [$bterm getName] behind a buffer of their own"
+}
+
 # CHANGES
 set added {}
 set resized {}
