@@ -119,9 +119,51 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 # TRUNK LAYERS
 # The router's repairs can move a trunk that no change touched onto Metal2 or Metal3 beside a new
 # cell. A trunk left below Metal4 for more than a pin's reach is routed again from Metal4 up, as in
-# the routing stage.
+# the routing stage. So is one drawn at the default width on Metal4 or Metal5 beyond a pin's reach,
+# which the router can leave next to a port.
+# Longest piece of a net's wire on a trunk layer without its non-default rule, in um
+proc longest_off_rule {net} {
+  global trunk_layers
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  lassign [split $trunk_layers -] bottom top
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $bottom] getRoutingLevel]
+  set high [[$tech findLayer $top] getRoutingLevel]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set rule NULL
+  set previous {}
+  set longest 0.0
+  set opcodes {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  while {1} {
+    set opcode [$decoder next]
+    if {[string is integer -strict $opcode]} { set opcode [lindex $opcodes $opcode] }
+    if {$opcode eq "END_DECODE"} break
+    switch -- $opcode {
+      PATH - JUNCTION - SHORT - VWIRE { set layer [$decoder getLayer]; set rule NULL; set previous {} }
+      RULE { set rule [$decoder getRule] }
+      VIA - TECH_VIA { set layer [$decoder getLayer]; set rule NULL }
+      POINT - POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        set level [$layer getRoutingLevel]
+        if {[llength $previous] && $rule eq "NULL" && $level >= $low && $level <= $high} {
+          set length [expr {(abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])) / double($dbu)}]
+          set longest [expr {max($longest, $length)}]
+        }
+        set previous $point
+      }
+    }
+  }
+  return $longest
+}
+
 set trunk_bottom [lindex [split $trunk_layers -] 0]
-set strayed [lmap net [clock_trunks] { expr {[longest_below $net $trunk_bottom] > $pin_reach ? $net : [continue]} }]
+set strayed [lmap net [clock_trunks] {
+  expr {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach ? $net : [continue]}
+}]
 if {[llength $strayed]} {
   foreach net $strayed { odb::dbWire_destroy [$net getWire] }
   detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
