@@ -158,7 +158,7 @@ puts "eco: $delayed leaves of port registers delayed, against the mean arrival [
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
@@ -177,8 +177,12 @@ if {[dict get $middle setup_slow] < 0 || min([dict get $middle hold_fast], [dict
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  # Hold is repaired again only where it fell short. Repair also pads ends that meet the margin
+  # narrowly, and this round's buffers land among finished wiring, where the router may not clear them.
+  if {min([dict get $middle hold_fast], [dict get $middle hold_slow]) < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   set touched [lsort -unique [concat $touched [place_and_route [changed_since $round]]]]
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
