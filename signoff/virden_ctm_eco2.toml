@@ -21,8 +21,8 @@ reason = "metal-only ECO on release 1.3, as on a product whose base masks are bu
 
 # ECO GOALS
 # A metal-only change adds, removes, resizes and moves no cell, and reroutes exactly the nets whose
-# pins it changes: 80 in the ECO's plan (29 nets that gain a branch, 2 of which also lose a pin,
-# 16 tie nets that lose pins and 35 new nets)
+# pins it changes: 71 in the ECO's plan (24 nets that gain a branch, one of which also loses a pin,
+# 16 that only lose pins, 15 of them tie nets, and 31 new nets)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,8 +41,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 80
-max = 80
+min = 71
+max = 71
 
 # DECKS
 # The kit's extra rules take over an hour on a die of this size, and a release leaves them out

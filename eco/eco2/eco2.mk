@@ -44,8 +44,9 @@ $(ECO2_NETLIST): $(ECO2_SRC)/design.json
 	  SDC_SHIFT=$(S150_SDC_SHIFT) SDC_FLOW=$(S150_SDC_FLOW)
 
 # ECO STAGE
-# The stage runs on release 1.3's final DEF. The plan maps the change onto spare cells and lists
-# the changed nets that reach Via3 or above; the scratch design holds every other net's wiring as
+# The stage runs on release 1.3's final DEF. The plan finds the change in the netlist by
+# simulation, maps it onto spare cells away from release 1.3's critical paths and lists the
+# changed nets that reach Via3 or above; the scratch design holds every other net's wiring as
 # blockages so that only the new branches are routed, on Metal2 and Metal3; the final step cuts the
 # stubs of moved pins, splices the branches in and writes the database, DEF and netlist.
 ECO2_SCRIPTS := eco/eco2/eco2_patch.py eco/eco2/layout_db.py
@@ -60,9 +61,12 @@ eco2_stage = mkdir -p $(ECO2_FLOW)/logs; start=$$SECONDS; \
 .PHONY: eco2-plan eco2-layout eco2-timing eco2-gds eco2-equivalence eco2-check-route eco2-nets eco2-xor eco2-xor-fails
 
 eco2-plan: $(ECO2_FLOW)/eco2_plan.json
-$(ECO2_FLOW)/eco2_plan.json: $(call sum,$(S150_FINAL).def $(S150_FLOW)/reports/spares.txt $(ECO2_SCRIPTS))
+ECO2_CRITICAL := $(S150_FLOW)/reports/setup_func_$(SLOW_CORNER).txt
+$(ECO2_FLOW)/eco2_plan.json: $(call sum,$(S150_FINAL).def $(S150_FLOW)/reports/spares.txt $(ECO2_CRITICAL) $(S150_SDC_FUNC) \
+  $(ECO2_SCRIPTS) $(CELL_LIB_SLOW))
 	mkdir -p $(ECO2_FLOW)/reports $(ECO2_FLOW)/logs
-	$(call eco2_python,plan,--spares $(S150_FLOW)/reports/spares.txt --report $(ECO2_FLOW)/reports/eco2_plan.txt) \
+	$(call eco2_python,plan,--spares $(S150_FLOW)/reports/spares.txt --liberty $(CELL_LIB_SLOW) --timing $(ECO2_CRITICAL) \
+	  --constraints $(S150_SDC_FUNC) --report $(ECO2_FLOW)/reports/eco2_plan.txt) \
 	  > $(ECO2_FLOW)/logs/plan.txt || { tail -3 $(ECO2_FLOW)/logs/plan.txt; exit 1; }
 	@sed -n '1,/^# STUBS/p' $(ECO2_FLOW)/reports/eco2_plan.txt
 
@@ -75,7 +79,7 @@ $(ECO2_FLOW)/patched.def: $(call sum,$(ECO2_FLOW)/branches.json $(ECO2_SCRIPTS))
 	$(call eco2_python,final,--branches $(ECO2_FLOW)/branches.json --out $@.part)
 	mv $@.part $@
 
-eco2-layout: s150-layout $(ECO2_FINAL).odb
+eco2-layout: s150-layout s150-timing $(ECO2_FINAL).odb
 $(ECO2_FINAL).odb: $(call sum,$(ECO2_FLOW)/patched.def eco/eco2/eco2_final.tcl $(S150_SCRIPTS)/settings.tcl $(S150_SCRIPTS)/clock_nets.tcl)
 	$(call eco2_stage,eco2_final,PATCHED_DEF=$(ECO2_FLOW)/patched.def)
 	@cat $(ECO2_FLOW)/reports/route_summary.txt
@@ -127,10 +131,12 @@ $(ECO2_NETS_REPORTS) &: $(ECO2_FLOW)/reports/final_timing.txt $(call sum,$(ECO2_
 # REPORT, SPARES AND PICTURE
 # The ECO's own figures: spares used with their places, each new or rewired net's load and
 # transition at slow against release 1.3's, the spares left free, the counts of cells and nets
-# changed, and the changed paths. It fails on a new or branched net over 0.5 ns or on any cell
-# change, and is seen to fail on a net report with one transition raised.
+# changed, and the changed paths. It fails on a new or branched net over 0.5 ns, on any cell
+# change or on a changed net whose shapes from Via3 up differ, and is seen to fail on a net report
+# with one transition raised.
 eco2_report = python3 eco/eco2/eco2_report.py --plan $(ECO2_FLOW)/eco2_plan.json --plan-report $(ECO2_FLOW)/reports/eco2_plan.txt \
-  --before $(S150_FINAL).def --after $(ECO2_FINAL).def --spares $(S150_FLOW)/reports/spares.txt --nets $(1) --out $(2) --used $(3)
+  --before $(S150_FINAL).def --after $(ECO2_FINAL).def --spares $(S150_FLOW)/reports/spares.txt --nets $(1) --out $(2) --used $(3) \
+  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF))
 
 .PHONY: eco2-report eco2-report-fails eco2-spares eco2-pictures
 eco2-report: eco2-nets
@@ -145,9 +151,11 @@ eco2-report-fails: eco2-nets
 	if python3 scripts/check_spares.py tests/own/spares/input_open.def tests/own/spares/spares.txt --lef $(CELL_LEF) --minimum 6 \
 	  --used tests/own/spares/used_mux.txt; then echo "spare check passed a used spare with an open input"; exit 1; fi
 	python3 -c 'import json, sys; \
-	  data = json.load(open(sys.argv[1])); texts = data["branches"]["eco2_update_31"]; \
-	  data["branches"]["eco2_update_31"] = [text for text in texts if "Via" not in text] ; \
-	  json.dump(data, open(sys.argv[2], "w"))' $(ECO2_FLOW)/branches.json $(ECO2_DIR)/faults/branches_open.json
+	  data = json.load(open(sys.argv[1])); plan = json.load(open(sys.argv[3])); \
+	  name = next(item[3] for item in plan["moved"] if item[3].startswith("eco2_update_")); \
+	  data["branches"][name] = [text for text in data["branches"][name] if "Via" not in text] ; \
+	  json.dump(data, open(sys.argv[2], "w"))' $(ECO2_FLOW)/branches.json $(ECO2_DIR)/faults/branches_open.json \
+	  $(ECO2_FLOW)/eco2_plan.json
 	if $(call eco2_python,final,--branches $(ECO2_DIR)/faults/branches_open.json --out $(ECO2_DIR)/faults/patched.def); then \
 	  echo "the splice passed a branch without its vias"; exit 1; fi
 

@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import layout_db as db  # noqa: E402
 
 TRANSITION_LIMIT_NS = 0.5
+ECO_LAYERS = {"Metal1", "Via1", "Metal2", "Via2", "Metal3"}
 
 
 class Unparsed(Exception):
@@ -46,10 +47,43 @@ def read_spares(path):
     return cells
 
 
+def above(design, lef, name):
+    """A net's shapes from Via3 up, with touching or overlapping pieces of one wire merged."""
+    net = design.nets.get(name)
+    if net is None:
+        return None
+    rule = design.rules.get(net.rule()) if net.rule() else None
+    boxes = {}
+    for statement in net.statements:
+        for element in db.elements(statement, lef, rule):
+            for layer, box in db.shapes(element, lef, design.units):
+                if layer not in ECO_LAYERS:
+                    boxes.setdefault(layer, set()).add(box)
+    merged = {}
+    for layer, found in boxes.items():
+        for across, along in ((1, 0), (0, 1)):
+            lines = {}
+            for box in found:
+                lines.setdefault((box[across], box[across + 2]), []).append((box[along], box[along + 2]))
+            found = set()
+            for (low, high), spans in lines.items():
+                spans.sort()
+                start, end = spans[0]
+                for first, last in spans[1:] + [(None, None)]:
+                    if first is not None and first <= end:
+                        end = max(end, last)
+                        continue
+                    found.add((start, low, end, high) if along == 0 else (low, start, high, end))
+                    start, end = first, last
+        merged[layer] = sorted(found)
+    return merged
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
     parser.add_argument("--plan-report", required=True)
+    parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--before", required=True, help="release 1.3's final DEF")
     parser.add_argument("--after", required=True, help="the ECO's final DEF")
     parser.add_argument("--spares", required=True)
@@ -66,6 +100,7 @@ def main():
         before_slow, paths_before_slow = read_nets(args.nets[2])
         _, paths_before_fast = read_nets(args.nets[3])
         spares = read_spares(args.spares)
+        lef = db.Lef(args.lef)
         before = db.Def(args.before)
         after = db.Def(args.after)
     except (Unparsed, db.Unparsed, OSError, ValueError, KeyError) as error:
@@ -150,12 +185,15 @@ def main():
         faults.append("the nets whose pins changed are not the plan's")
 
     # VIA3 AND ABOVE
-    lines.append("# CHANGED NETS WITH SHAPES ON VIA3 OR ABOVE IN RELEASE 1.3 (kept, no stub cut on them)")
-    high = [line for line in plan_text if line and not line.startswith("#") and len(line.split()) == 4
-            and line.split()[3] != "-"]
-    lines.extend(high)
-    if any(line.split()[1] != "0" for line in high):
-        faults.append("a net with shapes from Via3 up lost a pin")
+    # Every changed net keeps its shapes from Via3 up. They are compared as merged wires and cuts,
+    # because the splice splits a wire where a branch ends on it.
+    lines.append("# CHANGED NETS WITH SHAPES ON VIA3 OR ABOVE IN RELEASE 1.3 (kept)")
+    section = plan_text[plan_text.index("# CHANGED NETS WITH SHAPES ON VIA3 OR ABOVE IN RELEASE 1.3") + 1:]
+    section = section[:next((number for number, line in enumerate(section) if line.startswith("# ") and number > 0), len(section))]
+    lines.extend(line for line in section if line and not line.startswith("#") and line.split()[3] != "-")
+    for name in changed:
+        if name in before.nets and above(before, lef, name) != above(after, lef, name):
+            faults.append(f"{name} changed on Via3 or above")
 
     # CHANGED PATHS
     lines.append("# CHANGED PATHS (slack ns, release 1.3 and release 1.4)")

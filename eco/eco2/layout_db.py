@@ -1,4 +1,5 @@
-"""DEF and LEF reading for the metal-only ECO: placed cells, pins and the wiring of regular nets."""
+"""DEF, LEF and Liberty reading for the metal-only ECO: placed cells, pins, the wiring of regular
+nets, and the cells' functions and output transitions."""
 import re
 
 ORIENT = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
@@ -95,6 +96,87 @@ class Lef:
         cut = next(name for name in self.order[index + 1:] if self.kinds.get(name) == "CUT")
         top = next(name for name in self.order[self.order.index(cut) + 1:] if self.kinds.get(name) == "ROUTING")
         return cut, top
+
+
+# LIBERTY
+class Liberty:
+    def __init__(self, paths):
+        self.functions = {}       # cell -> {output pin: expression}
+        self.sequential = set()   # cells with a flip-flop, latch or state table
+        self.transitions = {}     # cell -> {output pin: [{"index_1": slews, "index_2": loads, "rows": ns}]}, ns and pF
+        self.templates = {}       # table template -> (index_1, index_2)
+        for path in paths:
+            self._read(path)
+
+    def _read(self, path):
+        stack = []                # (group, name)
+        table = None
+        values = None
+        for line in open(path):
+            text = line.split("/*")[0].strip()
+            if values is not None:
+                values += text
+                if ")" in text:
+                    table["rows"] = table_rows(values)
+                    values = None
+                continue
+            match = re.match(r"(\w+)\s*\((.*)\)\s*\{", text)
+            if match:
+                group, name = match.group(1), match.group(2).strip().strip('"')
+                groups = [item[0] for item in stack]
+                if group == "cell":
+                    self.functions[name] = {}
+                elif "cell" in groups and group in ("ff", "latch", "statetable", "ff_bank", "latch_bank"):
+                    self.sequential.add(stack[groups.index("cell")][1])
+                elif group in ("rise_transition", "fall_transition") and "pin" in groups:
+                    cell, pin = stack[groups.index("cell")][1], stack[groups.index("pin")][1]
+                    slews, loads = self.templates.get(name, ([], []))
+                    table = {"index_1": slews, "index_2": loads}
+                    self.transitions.setdefault(cell, {}).setdefault(pin, []).append(table)
+                elif group == "lu_table_template":
+                    table = {"template": name}
+                stack.append((group, name))
+            elif stack and stack[-1][0] == "pin" and text.startswith("function"):
+                attribute = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                cell = next(name for group, name in reversed(stack) if group == "cell")
+                if attribute:
+                    self.functions[cell][stack[-1][1]] = attribute.group(1)
+            elif table is not None and re.match(r"index_[12]\s*\(", text):
+                key = text[:7]
+                table[key] = [float(value) for value in re.search(r'"([^"]*)"', text).group(1).split(",")]
+                if "template" in table and "index_1" in table and "index_2" in table:
+                    self.templates[table["template"]] = (table["index_1"], table["index_2"])
+            elif table is not None and text.startswith("values"):
+                values = text
+                if text.endswith(");"):
+                    table["rows"] = table_rows(values)
+                    values = None
+            for _ in range(text.count("}")):
+                if stack:
+                    group, _ = stack.pop()
+                    if group in ("rise_transition", "fall_transition", "lu_table_template"):
+                        table = None
+
+    def transition(self, cell, pin, load, slew):
+        """The worst output transition of a cell's pin at a load (pF) and an input slew (ns)."""
+        worst = 0.0
+        for table in self.transitions.get(cell, {}).get(pin, []):
+            rows = [interpolate(table["index_2"], row, load) for row in table["rows"]]
+            worst = max(worst, interpolate(table["index_1"], rows, slew))
+        return worst
+
+
+def table_rows(text):
+    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', text)]
+
+
+def interpolate(points, values, at):
+    """Linear through the two nearest points, extended past either end."""
+    if len(points) == 1:
+        return values[0]
+    index = min(max(next((number for number, point in enumerate(points) if point > at), len(points) - 1), 1), len(points) - 1)
+    low, high = points[index - 1], points[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (at - low) / (high - low)
 
 
 def transform(rect, orient, origin, size):
