@@ -160,15 +160,17 @@ proc longest_off_rule {net} {
   return $longest
 }
 
+# A trunk still off the rule after one pass is routed again alone, up to three passes.
 set trunk_bottom [lindex [split $trunk_layers -] 0]
-set strayed [lmap net [clock_trunks] {
-  expr {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach ? $net : [continue]}
-}]
-if {[llength $strayed]} {
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set strayed [lmap net [clock_trunks] {
+    expr {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach ? $net : [continue]}
+  }]
+  if {![llength $strayed]} break
   foreach net $strayed { odb::dbWire_destroy [$net getWire] }
   detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
+  puts "eco: pass $pass, [llength $strayed] trunk nets routed again from $trunk_bottom up"
 }
-puts "eco: [llength $strayed] trunk nets routed again from $trunk_bottom up"
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 # AFTER
