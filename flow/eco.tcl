@@ -31,6 +31,44 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # Limits, then setup at the slow corner and hold at both, against the margin that the flow keeps.
 # Limits keep the flow's margins too, since sign-off's extraction reads slews above this one.
 remove_fillers
+
+# CLOCK SLEW
+# A clock net whose far pins read above the bound on sign-off's extraction is split: its driver
+# becomes the largest tree buffer, and the loads beyond the median distance from it take another
+# at their centre, since an upper net's driver can be the smallest.
+set split 0
+foreach net [clock_network] {
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst]; continue }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+    if {$pin eq ""} continue
+    lappend loads [list $term $pin]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$driver eq "" || $worst <= $eco_clock_slew || [llength $loads] < 2} continue
+  set origin [$driver getLocation]
+  set ranked [lsort -real -index 0 [lmap load $loads {
+    set box [[lindex $load 0] getBBox]
+    list [expr {abs([$box xCenter] - [lindex $origin 0]) + abs([$box yCenter] - [lindex $origin 1])}] {*}$load
+  }]]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set xs [lmap load $far { [[lindex $load 1] getBBox] xCenter }]
+  set ys [lmap load $far { [[lindex $load 1] getBBox] yCenter }]
+  set centre [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  incr split
+  if {[[$driver getMaster] getName] in $tree_buffers} { replace_cell [$driver getName] [lindex $tree_buffers end] }
+  set master [lindex $tree_buffers end]
+  insert_buffer -buffer_cell $master -net [$net getName] -load_pins [lmap load $far { lindex $load 2 }] \
+    -location $centre -buffer_name clock_split_$split -net_name clock_split_$split
+  set branch [[lindex [lindex $far 0] 1] getNet]
+  if {![llength [clock_sinks $branch]]} { assign_ndr -ndr clock_trunk -net [$branch getName] }
+  puts [format "eco: %s split at %.3f ns, %d of %d loads behind clock_split_%d" [$net getName] $worst [llength $far] \
+    [llength $loads] $split]
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup

@@ -42,6 +42,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # 0.05 ns on sign-off's extraction. See the plan for the reasons.
 set hold_margin 0.1                 ;# ns at both corners, ahead of routing
 set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
+set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL
