@@ -156,6 +156,19 @@ dict for {name pins} $leaves {
 }
 puts "eco: $delayed leaves of port registers delayed, against the mean arrival [format %.3f $mean] ns"
 
+# ANTENNA DIODES
+# Each pin listed in the settings takes a diode beside it on its net.
+set diodes 0
+foreach name $antenna_diode_pins {
+  set term [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] antenna_diode_[incr diodes]]
+  [$diode findITerm A] connect [$term getNet]
+  set box [$term getBBox]
+  $diode setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 4]}]
+  $diode setPlacementStatus PLACED
+}
+puts "eco: $diodes antenna diodes"
+
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin

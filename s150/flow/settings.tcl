@@ -70,6 +70,9 @@ set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 # Sign-off read a grid update path 0.048 ns below the flow's own extraction, so setup is repaired
 # to a margin on the routed design.
 set eco_setup_margin 0.1            ;# ns at slow, on the routed design
+# Sign-off's antenna check counts Metal2 on some SRAM input nets that the layout tool's own check
+# leaves out, and read 333.8 against 200 on this pin, where the tool read 180.8.
+set antenna_diode_pins {u_echo_buffers.g_set[1].g_echo[2].u_ram.u_macro/A_ADDR[3]}
 set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
 set eco_port_early 0.08             ;# ns ahead of the mean arrival, under the 0.1 ns window
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
