@@ -944,3 +944,34 @@ Not checked
 - The ``taps_neighbour`` difference exists only at power-up, before the first template sample reaches the group registers, so that miswire does no lasting harm.
 - The clamp proof stops at the front end's outputs. The path through the echo buffers and the correlator's read registers to the lane pair, and a read of echo memory that was never written, are not proved.
 - The pair proof still covers one pair and its product identity one bounded step from a free state.
+
+Port tests
+----------
+
+Two benches of their own, in tests/ports, drive the top at its ports alone and check their expectations themselves, because the reference model refuses a FLUSH close to a ``bf_first``. ``make port-tests`` runs both on release 1.0's RTL, every release's own checks run them on its copy, and CI runs them on all eight copies (``make ci-ports``). Each takes about two seconds.
+
+``flush_race_tb`` plays the first two beams of the flush case's samples, with its configuration, on row 0. Beam 0x01 completes first, so the band holds row 0, and CTRL = 3 is then written so that the slave takes it k clk cycles after the edge E that samples beam 0x14's ``bf_first``. The bench observes the handshake and fails when it lands on any other edge. k is 1 and 3 with E between ``pclk`` edges, and 2, 4 and 6 with E on one. A reference round writes the FLUSH long after the beam. In each of these rounds the FLUSH must send exactly one row, row 0, equal to the reference's, with both beams' readings and every other cell 0xFFFF. CTRL is polled from the B response, and a second FLUSH 3,000 cycles later must send nothing and read FLUSH_BUSY 0 at its first poll, so no result is left in the grid. BEAM_DROPS must read 0 at the end of the round.
+
+Three more rounds give beam 0x14 no result. In two of them (k of 1 and 2) its 768 samples are zeros, so the interface gate arms and never reaches HIGH. The search ends without a trigger at t = 271 (IF_START + IF_LENGTH - 1), and the beam claims no set and completes. In the third (k of 2) beam 0x14 keeps its samples and triggers at t = 40, and beam 0x3F starts 300 samples after it, while window 1 (t = 112 to 367) is still open, so beam 0x14 is dropped. Beam 0x3F replays beam 0x14's samples in full. The FLUSH must send row 0 with beam 0x01's reading alone, and its first word must come after beam 0x14 can have completed, which is after E + 271 without a trigger and after beam 0x3F's ``bf_first`` in the cut round. Beam 0x14's event must carry flag 0 or 1 as planned, and BEAM_DROPS must read 0, or 1 in the cut round. A FLUSH wait that lets a later beam stand in for beam 0x14 never completes in the rounds without a trigger, and in the cut round it waits for beam 0x3F and sends its reading in the first row.
+
+Beam 0x3F starts after the write, so the FLUSH does not wait for it. Its result cannot reach the grid before its window 3 closes on its last sample (E + 1,067), and the round fails unless FLUSH_BUSY reads 0 before that. The result then lands in an empty band and opens row 0 again. A second FLUSH must send row 0 with the reference's beam 0x14 reading in beam 0x3F's cell and every other cell 0xFFFF, and a third must send nothing.
+
+The round fails when FLUSH_BUSY still reads 1 at 5,000 clk cycles after the write was taken. The longest wait is for a beam with a reading, whose window 3 closes on its last sample and whose two correlations then take 768 cycles at 64 lanes. Those FLUSHes clear by E + 1,697, and the ones without a trigger or with the beam cut short by E + 394, about 90 cycles after beam 0x14 completes.
+
+``axi_order_tb`` checks the slave's handshake and order as the Ports section and the Ordering rules give them:
+
+- An idle slave raises the ready at the first edge that samples a request and takes it at the next, for requests presented just after and just before a ``pclk`` edge.
+- A write and a read presented in one cycle, to the same register: the write goes first and the read returns the new value.
+- 60 back-to-back writes to GAIN, each presented in the cycle after the last one was taken, with a read of IF_START presented 0 to 3 ``pclk`` cycles after write 25 and held. The read must be taken within six edges of the first edge that samples ARVALID, with one write at most passing it, and must return IF_START. Every GAIN value reads back at the end.
+- A write presented among back-to-back reads must be taken within six edges.
+
+The offset of 2 cycles takes the read at exactly six edges.
+
+``make port-tests-fails`` applies tests/ports/unmended.patch, which restores the FLUSH count and the slave's handshake as they were before the repair, to a copy of release 1.0's RTL, and passes only when each bench fails there on its own fault. The FLUSH rounds with k of 1 to 3 send row 0 without beam 0x14's reading, and the second FLUSH then sends row 0 again. The rounds without a trigger and the cut round send row 0 at E + 88 or E + 89, before beam 0x14 can have completed. The reference and k of 4 and 6 pass. The read among writes waits 104 to 107 edges, with 34 or 35 writes passing it. The same benches also fail on every release's copy made from the sources before the repair, and pass on every copy made after it (run r28).
+
+Not covered by these benches:
+
+- k of 0 and 5, and a ``bf_first`` sampled at the very edge that takes the write, which the specification leaves either way.
+- A FLUSH near a ``bf_first`` while other beams are in flight, a beam dropped for lack of a set, or the band's retirement under way.
+- Beams without a trigger at k other than 1 and 2, a beam cut short at k other than 2 or during its search, and a later beam's result reaching the grid while the FLUSH runs.
+- BREADY or RREADY held low, write strobes other than all four bytes, and a reset during a transfer.

@@ -140,6 +140,15 @@ module flush_race_tb;
       stop($sformatf("%s/flush.stim has no write lines", case_dir));
   endtask
 
+  function automatic logic [31:0] config_value(logic [11:0] address, logic [31:0] reset_value);
+    logic [31:0] value = reset_value;
+
+    foreach (config_address[index])
+      if (config_address[index] == address)
+        value = config_data[index];
+    return value;
+  endfunction
+
   // TIMING
   // Returns on the falling edge just before clk edge target, so that what is driven now is
   // sampled at target.
@@ -154,6 +163,10 @@ module flush_race_tb;
   // BREADY and RREADY are held high. Each task starts on a falling edge of clk and returns on one.
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] BEAM_DROPS = 12'h014;
+  localparam logic [11:0] IF_START = 12'h044;
+  localparam logic [11:0] IF_LENGTH = 12'h048;
+  localparam logic [11:0] GATE_DELAY_3 = 12'h058;
   localparam int          AXI_LIMIT = 200;    // pclk edges
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, output longint taken_edge);
@@ -256,14 +269,37 @@ module flush_race_tb;
     if (gs_valid === 1'b1 && gs_ready)
       link_words.push_back('{edge_count, gs_data, gs_row, gs_last});
 
+  // EVENT MONITOR
+  typedef struct {
+    longint      clk_edge;
+    logic        flag;
+    logic [15:0] trigger_time;
+  } gate_event_t;
+
+  gate_event_t gate_events [$];
+
+  always @(posedge clk)
+    if (ev_valid === 1'b1)
+      gate_events.push_back('{edge_count, ev_flag, ev_time});
+
+  function automatic int first_event_after(longint clk_edge);
+    foreach (gate_events[index])
+      if (gate_events[index].clk_edge > clk_edge)
+        return index;
+    return -1;
+  endfunction
+
   // BEAMS
-  task automatic drive_beam(int first_sample, logic [5:0] beam, longint first_edge);
+  // With zeros set the beam carries no samples from the case, so its interface search arms and
+  // never triggers.
+  task automatic drive_beam(int first_sample, logic [5:0] beam, longint first_edge, int length = BEAM_SAMPLES,
+                            bit zeros = 1'b0);
     wait_before(first_edge, $sformatf("bf_first of beam %h", beam));
-    for (int index = 0; index < BEAM_SAMPLES; index++) begin
+    for (int index = 0; index < length; index++) begin
       bf_valid  = 1'b1;
       bf_first  = index == 0;
       bf_beam   = beam;
-      bf_sample = samples[first_sample + index];
+      bf_sample = zeros ? 16'h0000 : samples[first_sample + index];
       @(negedge clk);
     end
     bf_valid = 1'b0;
@@ -299,6 +335,8 @@ module flush_race_tb;
   // FLUSH
   // The FLUSH is presented two pclk edges ahead of the edge that is to take it, as an idle
   // slave takes a request at the edge after the one that first samples it.
+  localparam longint FLUSH_LIMIT = 5000;    // clk cycles from the take to FLUSH_BUSY 0
+
   task automatic flush_and_poll(longint present_edge, output longint taken_edge, output longint clear_edge,
                                 output logic first_busy);
     logic [31:0] data;
@@ -308,7 +346,9 @@ module flush_race_tb;
     axi_write(CTRL, 32'h3, taken_edge);
     clear_edge = -1;
     first_busy = 1'bx;
-    for (int polls = 0; polls < 1000; polls++) begin
+    if (taken_edge < 0)
+      return;
+    for (int polls = 0; edge_count - taken_edge < FLUSH_LIMIT; polls++) begin
       axi_read(CTRL, data, response_edge);
       if (polls == 0)
         first_busy = data[1];
@@ -317,59 +357,106 @@ module flush_race_tb;
         return;
       end
     end
-    fail("FLUSH_BUSY still set after 1000 reads of CTRL");
+    fail($sformatf("FLUSH_BUSY still set %0d clk cycles after the FLUSH was taken", FLUSH_LIMIT));
+  endtask
+
+  task automatic read_beam_drops(int expected);
+    logic [31:0] data;
+    longint      response_edge;
+
+    axi_read(BEAM_DROPS, data, response_edge);
+    if (data[15:0] !== 16'(expected))
+      fail($sformatf("BEAM_DROPS reads %0d, expected %0d", data[15:0], expected));
   endtask
 
   // ROW CHECKS
   localparam logic [5:0] BEAM_A = 6'h01;
   localparam logic [5:0] BEAM_B = 6'h14;
+  localparam logic [5:0] BEAM_C = 6'h3F;
 
-  logic [31:0] reference_row [32];
+  logic [15:0] reference_a;
+  logic [15:0] reference_b;
   bit          reference_taken = 1'b0;
 
-  function automatic logic [15:0] cell_value(logic [31:0] words [32], int beam);
-    return words[beam / 2][16 * (beam % 2) +: 16];
+  function automatic logic [15:0] cell_value(link_word_t words [$], int beam);
+    return words[beam / 2].data[16 * (beam % 2) +: 16];
   endfunction
 
-  function automatic void check_flush_row(link_word_t words [$], bit reference);
-    logic [31:0] row [32];
+  // The row is taken to end at the first gs_last after after_edge.
+  function automatic void split_words(longint after_edge, output link_word_t row [$], output int early,
+                                      output int late);
+    bit row_done = 1'b0;
+
+    row.delete();
+    early = 0;
+    late = 0;
+    foreach (link_words[index]) begin
+      if (link_words[index].clk_edge <= after_edge) begin
+        early++;
+      end else if (!row_done) begin
+        row.push_back(link_words[index]);
+        row_done = link_words[index].last;
+      end else begin
+        late++;
+      end
+    end
+  endfunction
+
+  // Each beam in readings must read that value, and every other cell 0xFFFF.
+  function automatic void check_row(string what, link_word_t words [$], logic [15:0] readings [int]);
+    logic [15:0] value;
 
     if (words.size() != 32) begin
-      fail($sformatf("the FLUSH sent %0d link words where one row of 32 was expected", words.size()));
+      fail($sformatf("%s sent %0d link words where one row of 32 was expected", what, words.size()));
       foreach (words[index])
         if (words[index].last)
-          fail($sformatf("the FLUSH sent a row %h", words[index].row));
+          fail($sformatf("%s sent a row %h", what, words[index].row));
       return;
     end
     foreach (words[index]) begin
-      row[index] = words[index].data;
       if (words[index].row !== 16'h0000)
-        fail($sformatf("word %0d of the FLUSH carries row %h, expected row 0000", index, words[index].row));
+        fail($sformatf("word %0d of %s carries row %h, expected row 0000", index, what, words[index].row));
       if (words[index].last !== (index == 31))
-        fail($sformatf("word %0d of the FLUSH row has gs_last %b", index, words[index].last));
+        fail($sformatf("word %0d of %s row has gs_last %b", index, what, words[index].last));
     end
 
-    if (cell_value(row, BEAM_A) === 16'hFFFF)
-      fail($sformatf("the FLUSH row lacks the reading of beam %h", BEAM_A));
-    if (cell_value(row, BEAM_B) === 16'hFFFF)
-      fail($sformatf("the FLUSH row lacks the reading of beam %h", BEAM_B));
-    for (int beam = 0; beam < 64; beam++)
-      if (beam != BEAM_A && beam != BEAM_B && cell_value(row, beam) !== 16'hFFFF)
-        fail($sformatf("beam %h of the FLUSH row holds %h, expected ffff", beam, cell_value(row, beam)));
-
-    if (reference) begin
-      reference_row = row;
-      reference_taken = 1'b1;
-      $display("reference row 0000: beam %h reads %h, beam %h reads %h", BEAM_A, cell_value(row, BEAM_A),
-               BEAM_B, cell_value(row, BEAM_B));
-    end else if (!reference_taken) begin
-      fail("no reference row to compare with");
-    end else begin
-      foreach (row[index])
-        if (row[index] !== reference_row[index])
-          fail($sformatf("word %0d of the FLUSH row is %h, the reference's %h", index, row[index],
-                         reference_row[index]));
+    for (int beam = 0; beam < 64; beam++) begin
+      value = cell_value(words, beam);
+      if (!readings.exists(beam)) begin
+        if (value !== 16'hFFFF)
+          fail($sformatf("beam %h of %s row holds %h, expected ffff", 6'(beam), what, value));
+      end else if (value === 16'hFFFF) begin
+        fail($sformatf("%s row lacks the reading of beam %h", what, 6'(beam)));
+      end else if (value !== readings[beam]) begin
+        fail($sformatf("beam %h of %s row reads %h, the reference's %h", 6'(beam), what, value, readings[beam]));
+      end
     end
+  endfunction
+
+  // A FLUSH with nothing left in the grid must send nothing and read FLUSH_BUSY 0 at its first poll.
+  task automatic empty_flush(string what, output longint clear_cycles);
+    longint taken_edge;
+    longint clear_edge;
+    logic   first_busy;
+    int     words = 0;
+
+    link_words.delete();
+    flush_and_poll(edge_count + 1, taken_edge, clear_edge, first_busy);
+    clear_cycles = clear_edge < 0 ? -1 : clear_edge - taken_edge;
+    if (first_busy !== 1'b0)
+      fail($sformatf("the first read of CTRL after %s gave FLUSH_BUSY 1, though nothing was left to retire", what));
+    repeat (200) @(negedge clk);
+    foreach (link_words[index]) begin
+      words++;
+      if (link_words[index].last)
+        fail($sformatf("%s sent row %h, so a beam was left in the grid", what, link_words[index].row));
+    end
+    if (words > 0)
+      fail($sformatf("%s sent %0d link words where none were expected", what, words));
+  endtask
+
+  function automatic string clear_text(longint cycles);
+    return cycles < 0 ? "never clear" : $sformatf("clear after %0d cycles", cycles);
   endfunction
 
   // SCENARIO
@@ -379,28 +466,54 @@ module flush_race_tb;
   localparam int LATE_FLUSH = 3000;
   localparam int QUIET_WAIT = 3000;
 
-  task automatic run_scenario(int k);
-    longint     beam_a_edge;
-    longint     beam_b_edge;
-    longint     present_edge;
-    longint     flush_edge;
-    longint     clear_edge;
-    longint     last_edge = -1;
-    longint     second_edge;
-    longint     second_clear;
-    logic       first_busy;
-    logic       second_busy;
-    link_word_t flush_words [$];
-    int         early_words = 0;
-    int         late_words = 0;
-    int         second_words = 0;
-    string      phase;
+  // Beam B triggers at t = 40 in the flush case, so at CUT_SAMPLES it holds a set with window 1
+  // still open and its search over. Beam C replays beam B's samples under its own number.
+  localparam int CUT_SAMPLES = 300;
+
+  typedef enum {WITH_READING, WITHOUT_TRIGGER, CUT_SHORT} beam_kind_t;
+
+  function automatic longint search_end();
+    logic [31:0] start = config_value(IF_START, 32'h0);
+    logic [31:0] length = config_value(IF_LENGTH, 32'h100);
+
+    return longint'(start[15:0]) + (length[15:0] < 2 ? 2 : longint'(length[15:0])) - 1;
+  endfunction
+
+  task automatic run_scenario(int k, beam_kind_t kind);
+    longint      beam_a_edge;
+    longint      beam_b_edge;
+    longint      beam_c_edge = -1;
+    longint      present_edge;
+    longint      flush_edge;
+    longint      clear_edge;
+    longint      settle_edge = -1;
+    longint      window_edge;
+    longint      second_edge;
+    longint      second_clear;
+    longint      empty_clear;
+    logic        first_busy;
+    logic        second_busy;
+    logic [31:0] gate_delay;
+    logic [15:0] readings [int];
+    link_word_t  flush_words [$];
+    int          row_words;
+    int          early_words;
+    int          late_words;
+    int          b_event;
+    int          c_event;
+    string       label;
+    string       phase;
+    string       beam_note = "";
+    string       row_note = "";
+    string       tail_note;
 
     scenario_errors = 0;
-    scenario = k == 0 ? "reference" : $sformatf("k=%0d", k);
+    label = kind == WITHOUT_TRIGGER ? "no trigger, " : kind == CUT_SHORT ? "cut short, " : "";
+    scenario = k == 0 ? "reference" : $sformatf("%sk=%0d", label, k);
     reset_both();
     configure();
     link_words.delete();
+    gate_events.delete();
 
     // BEAM A
     beam_a_edge = edge_count + 4;
@@ -412,13 +525,24 @@ module flush_race_tb;
       beam_b_edge++;
     phase = on_pclk_edge(beam_b_edge) ? "E on a pclk edge" : "E between pclk edges";
     if (k > 0) begin
-      scenario = $sformatf("k=%0d, %s", k, phase);
+      scenario = $sformatf("%sk=%0d, %s", label, k, phase);
       present_edge = beam_b_edge + k - 2;
     end else begin
       present_edge = beam_b_edge + LATE_FLUSH;
     end
+    if (kind == CUT_SHORT)
+      beam_c_edge = beam_b_edge + CUT_SAMPLES;
     fork
-      drive_beam(BEAM_SAMPLES, BEAM_B, beam_b_edge);
+      case (kind)
+        WITH_READING:
+          drive_beam(BEAM_SAMPLES, BEAM_B, beam_b_edge);
+        WITHOUT_TRIGGER:
+          drive_beam(0, BEAM_B, beam_b_edge, BEAM_SAMPLES, 1'b1);
+        CUT_SHORT: begin
+          drive_beam(BEAM_SAMPLES, BEAM_B, beam_b_edge, CUT_SAMPLES);
+          drive_beam(BEAM_SAMPLES, BEAM_C, beam_c_edge);
+        end
+      endcase
       flush_and_poll(present_edge, flush_edge, clear_edge, first_busy);
     join
     if (k > 0 && flush_edge != beam_b_edge + k)
@@ -426,47 +550,95 @@ module flush_race_tb;
     if (k > 0 && first_busy !== 1'b1)
       fail("the first read of CTRL after the FLUSH gave FLUSH_BUSY 0 while beam B was in flight");
 
-    // ROWS OF THE FLUSH
-    // The row is taken to end at the first gs_last after the FLUSH. Anything after it up to the
-    // second FLUSH is a row too many.
-    repeat (QUIET_WAIT) @(negedge clk);
-    foreach (link_words[index]) begin
-      if (link_words[index].clk_edge <= flush_edge) begin
-        early_words++;
-      end else if (last_edge < 0) begin
-        flush_words.push_back(link_words[index]);
-        if (link_words[index].last)
-          last_edge = link_words[index].clk_edge;
+    // END OF BEAM B
+    // Beam B is complete at the earliest on the last sample of a search without trigger, or at
+    // the bf_first that cuts it short, and the FLUSH row must not start before.
+    b_event = first_event_after(beam_b_edge);
+    if (kind == WITHOUT_TRIGGER) begin
+      settle_edge = beam_b_edge + search_end();
+      if (b_event < 0 || gate_events[b_event].flag !== 1'b0)
+        fail($sformatf("beam %h sent no event with flag 0", BEAM_B));
+    end else if (kind == CUT_SHORT) begin
+      settle_edge = beam_c_edge;
+      if (b_event < 0 || gate_events[b_event].flag !== 1'b1 || gate_events[b_event].clk_edge > beam_c_edge)
+        fail($sformatf("beam %h sent no event with flag 1 before beam %h started", BEAM_B, BEAM_C));
+    end
+    if (kind != WITH_READING && b_event >= 0)
+      beam_note = $sformatf("beam %h's event flag %b at %s, ", BEAM_B, gate_events[b_event].flag,
+                            from_e(gate_events[b_event].clk_edge, beam_b_edge));
+
+    // A result of beam C cannot reach the grid before its window 3 closes. The FLUSH must be
+    // over by then, or the result could land in the row the FLUSH is retiring.
+    if (kind == CUT_SHORT) begin
+      c_event = first_event_after(beam_c_edge);
+      gate_delay = config_value(GATE_DELAY_3, 32'h240);
+      if (c_event < 0 || gate_events[c_event].flag !== 1'b1) begin
+        fail($sformatf("beam %h sent no event with flag 1", BEAM_C));
       end else begin
-        late_words++;
+        window_edge = beam_c_edge + gate_events[c_event].trigger_time + gate_delay[15:0] + 255;
+        if (clear_edge < 0 || clear_edge >= window_edge)
+          fail($sformatf("FLUSH_BUSY read 0 at %s, not before beam %h's window 3 closed at %s",
+                         from_e(clear_edge, beam_b_edge), BEAM_C, from_e(window_edge, beam_b_edge)));
       end
     end
+
+    // ROWS OF THE FLUSH
+    // Anything after the row up to the second FLUSH is a row too many.
+    repeat (QUIET_WAIT) @(negedge clk);
+    split_words(flush_edge, flush_words, early_words, late_words);
+    row_words = flush_words.size();
     if (early_words > 0)
       fail($sformatf("%0d link words left before the FLUSH was taken", early_words));
     if (late_words > 0)
       fail($sformatf("%0d link words followed the FLUSH row", late_words));
-    check_flush_row(flush_words, k == 0);
-
-    if (last_edge < 0)
+    if (row_words == 0 || !flush_words[row_words - 1].last)
       fail("no word with gs_last followed the FLUSH");
-
-    // SECOND FLUSH
-    link_words.delete();
-    flush_and_poll(edge_count + 1, second_edge, second_clear, second_busy);
-    if (second_busy !== 1'b0)
-      fail("the first read of CTRL after the second FLUSH gave FLUSH_BUSY 1, though nothing was left to retire");
-    repeat (200) @(negedge clk);
-    foreach (link_words[index]) begin
-      second_words++;
-      if (link_words[index].last)
-        fail($sformatf("the second FLUSH sent row %h, so a beam was left in the grid", link_words[index].row));
+    if (row_words > 0) begin
+      row_note = $sformatf(" from %s", from_e(flush_words[0].clk_edge, beam_b_edge));
+      if (flush_words[0].clk_edge <= settle_edge)
+        fail($sformatf("the FLUSH row started at %s, before beam %h could complete at %s",
+                       from_e(flush_words[0].clk_edge, beam_b_edge), BEAM_B, from_e(settle_edge, beam_b_edge)));
     end
-    if (second_words > 0)
-      fail($sformatf("the second FLUSH sent %0d link words where none were expected", second_words));
 
-    $display("%s: FLUSH taken at %s, FLUSH_BUSY read 0 at %s, %0d words, second FLUSH clear after %0d cycles: %s",
-             scenario, from_e(flush_edge, beam_b_edge), from_e(clear_edge, beam_b_edge), flush_words.size(),
-             second_clear - second_edge, verdict(scenario_errors));
+    if (k == 0 && row_words == 32) begin
+      reference_a = cell_value(flush_words, BEAM_A);
+      reference_b = cell_value(flush_words, BEAM_B);
+      reference_taken = 1'b1;
+      $display("reference row 0000: beam %h reads %h, beam %h reads %h", BEAM_A, reference_a, BEAM_B, reference_b);
+    end else if (!reference_taken) begin
+      fail("no reference row to compare with");
+    end
+    readings[BEAM_A] = reference_a;
+    if (kind == WITH_READING)
+      readings[BEAM_B] = reference_b;
+    check_row("the FLUSH", flush_words, readings);
+
+    // LATER FLUSHES
+    // Beam C started after the FLUSH was taken, so it was not awaited. Its result opens a new
+    // band at row 0, which the second FLUSH sends with beam C's cell alone.
+    if (kind == CUT_SHORT) begin
+      link_words.delete();
+      flush_and_poll(edge_count + 1, second_edge, second_clear, second_busy);
+      repeat (QUIET_WAIT) @(negedge clk);
+      split_words(second_edge, flush_words, early_words, late_words);
+      if (early_words > 0)
+        fail($sformatf("%0d link words left before the second FLUSH was taken", early_words));
+      if (late_words > 0)
+        fail($sformatf("%0d link words followed the second FLUSH's row", late_words));
+      readings.delete();
+      readings[BEAM_C] = reference_b;
+      check_row("the second FLUSH", flush_words, readings);
+      empty_flush("the third FLUSH", empty_clear);
+      tail_note = $sformatf("second FLUSH %0d words, third FLUSH %s", flush_words.size(), clear_text(empty_clear));
+    end else begin
+      empty_flush("the second FLUSH", empty_clear);
+      tail_note = $sformatf("second FLUSH %s", clear_text(empty_clear));
+    end
+    read_beam_drops(kind == CUT_SHORT ? 1 : 0);
+
+    $display("%s: %sFLUSH taken at %s, FLUSH_BUSY read 0 at %s, %0d words%s, %s: %s", scenario, beam_note,
+             from_e(flush_edge, beam_b_edge), from_e(clear_edge, beam_b_edge), row_words, row_note, tail_note,
+             verdict(scenario_errors));
   endtask
 
   // SEQUENCE
@@ -474,9 +646,12 @@ module flush_race_tb;
 
   initial begin
     load_case();
-    run_scenario(0);
+    run_scenario(0, WITH_READING);
     foreach (STEPS[index])
-      run_scenario(STEPS[index]);
+      run_scenario(STEPS[index], WITH_READING);
+    run_scenario(1, WITHOUT_TRIGGER);
+    run_scenario(2, WITHOUT_TRIGGER);
+    run_scenario(2, CUT_SHORT);
     if (errors == 0) begin
       $display("PASS flush_race_tb");
       $finish;

@@ -33,10 +33,22 @@ port_expect_failure = if $(call port_bench,$(1),$(addprefix $(PORT_UNMENDED)/,$(
   grep -E ': FAIL' $(PORT_UNMENDED)/$(1).log || true; \
   echo "$(1) fails on the unmended RTL: $$(grep -m1 '^ERROR .*$(PORT_TEST_ERROR_$(1))' $(PORT_UNMENDED)/$(1).log)"
 
+# The FLUSH bench must also fail on release 1.0's RTL with the marking of the counted starts held
+# off (tests/ports/start_counted_stuck.patch), a mutant that the locked testbench lets survive.
+PORT_MUTANT := $(PORT_DIR)/start_counted_stuck
+PORT_MUTANT_ERROR := FLUSH_BUSY still set 5000 clk cycles after the FLUSH was taken
+
 port-tests-fails:
-	rm -rf $(PORT_UNMENDED)
-	mkdir -p $(PORT_UNMENDED)
+	rm -rf $(PORT_UNMENDED) $(PORT_MUTANT)
+	mkdir -p $(PORT_UNMENDED) $(PORT_MUTANT)
 	cp -r rtl $(PORT_UNMENDED)/
+	cp -r rtl $(PORT_MUTANT)/
 	patch -p1 -s --no-backup-if-mismatch -d $(PORT_UNMENDED) < tests/ports/unmended.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(PORT_MUTANT) < tests/ports/start_counted_stuck.patch
 	@$(call port_expect_failure,flush_race_tb)
 	@$(call port_expect_failure,axi_order_tb)
+	@if $(call port_bench,flush_race_tb,$(addprefix $(PORT_MUTANT)/,$(RTL_FILES)),$(PORT_MUTANT)) > /dev/null; then \
+	  echo "flush_race_tb passed on the start_counted mutant"; exit 1; fi; \
+	grep -q '^ERROR .*$(PORT_MUTANT_ERROR)' $(PORT_MUTANT)/flush_race_tb.log \
+	  || { tail -20 $(PORT_MUTANT)/flush_race_tb.log; echo "flush_race_tb failed on the mutant without '$(PORT_MUTANT_ERROR)'"; exit 1; }; \
+	echo "flush_race_tb fails on the start_counted mutant: $$(grep -m1 '^ERROR .*$(PORT_MUTANT_ERROR)' $(PORT_MUTANT)/flush_race_tb.log)"
