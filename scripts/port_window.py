@@ -21,6 +21,12 @@ def read_latencies(path):
 
 def parse_allow(text):
     corner, bound, names = text.split(":", 2)
+    if names.startswith("@"):
+        with open(names[1:]) as lines:
+            listed = [line.strip() for line in lines if line.strip()]
+        if not listed:
+            raise ValueError(f"{names[1:]}: no register listed")
+        return corner, float(bound), listed
     return corner, float(bound), names.split(",")
 
 
@@ -51,7 +57,7 @@ def main():
     parser.add_argument("--window", type=float, required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--row", help="pending row that lists the registers outside the window")
-    parser.add_argument("--allow", action="append", default=[], help="CORNER:BOUND:NAME,NAME,...")
+    parser.add_argument("--allow", action="append", default=[], help="CORNER:BOUND:NAME,NAME,... or CORNER:BOUND:@FILE")
     parser.add_argument("--plant", help="fault planted in the latencies read, to see the check fail")
     parser.add_argument("corners", nargs="+", help="CORNER=FILE as written by scripts/port_clocks.tcl")
     args = parser.parse_args()
