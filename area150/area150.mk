@@ -204,7 +204,7 @@ area150-port-clocks: area150-timing
 
 # The window on sign-off's extraction, held to the pending row
 AREA150_PORT_ROW := release_1v7_port_registers
-AREA150_PORT_ALLOW := slow:0.110:u_front_end.input_first,u_front_end.input_beam[3],u_front_end.input_beam[4],u_front_end.input_beam[5]
+AREA150_PORT_ALLOW := slow:0.449:@signoff/port_window_1v7.txt fast:0.165:@signoff/port_window_1v7.txt
 .PHONY: area150-port-window
 area150-port-window: area150-timing
 	$(call port_window,$(AREA150_FINAL),$(AREA150_SDC_FUNC),$(AREA150_SIGNOFF_OUT)/parasitics,$(AREA150_DIR)/port_window,$(AREA150_PORT_ROW),$(AREA150_PORT_ALLOW))

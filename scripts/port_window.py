@@ -126,7 +126,7 @@ def main():
         for failure in failures:
             print(f"FAIL {failure}")
         return 1
-    listed = sum(len(names) for _, names in allowed.values())
+    listed = len({name for _, names in allowed.values() for name in names})
     print(f"PASS every port register within {args.window} ns of the mean arrival"
           + (f", but the {listed} that row {args.row} lists" if listed else ""))
     return 0
