@@ -70,12 +70,12 @@ $(ECO2_FLOW)/eco2_plan.json: $(call sum,$(S150_FINAL).def $(S150_FLOW)/reports/s
 	  > $(ECO2_FLOW)/logs/plan.txt || { tail -3 $(ECO2_FLOW)/logs/plan.txt; exit 1; }
 	@sed -n '1,/^# STUBS/p' $(ECO2_FLOW)/reports/eco2_plan.txt
 
-$(ECO2_FLOW)/branches.json: $(call sum,$(ECO2_FLOW)/eco2_plan.json $(ECO2_SCRIPTS) eco/eco2/eco2_route.tcl $(LEFS))
+$(ECO2_FLOW)/branches.json: $(call sum,$(S150_FINAL).def $(ECO2_FLOW)/eco2_plan.json $(ECO2_SCRIPTS) eco/eco2/eco2_route.tcl $(LEFS))
 	$(call eco2_python,route,--out $(ECO2_FLOW)/route --branches $@.part --router "$(PNR_RUN)" \
 	  --script eco/eco2/eco2_route.tcl --layers $(ECO2_LAYERS)) | tee $(ECO2_FLOW)/logs/route.txt
 	mv $@.part $@
 
-$(ECO2_FLOW)/patched.def: $(call sum,$(ECO2_FLOW)/branches.json $(ECO2_SCRIPTS))
+$(ECO2_FLOW)/patched.def: $(call sum,$(S150_FINAL).def $(ECO2_FLOW)/branches.json $(ECO2_SCRIPTS))
 	$(call eco2_python,final,--branches $(ECO2_FLOW)/branches.json --out $@.part)
 	mv $@.part $@
 
