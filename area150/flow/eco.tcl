@@ -212,8 +212,8 @@ dict for {name pins} $leaves {
   if {$mean - $latest <= $eco_port_early} continue
   incr delayed
   insert_buffer -buffer_cell $port_buffer -net $name -load_pins $pins -buffer_name port_eco_$delayed -net_name port_eco_$delayed
-  # The leaf now drives the delay buffer alone, so it is a trunk.
-  assign_ndr -ndr clock_trunk -net $name
+  # A leaf that now drives the delay buffer alone is a trunk.
+  if {![llength [clock_sinks [$block findNet $name]]]} { assign_ndr -ndr clock_trunk -net $name }
 }
 puts "eco: $delayed leaves of port registers delayed, against the mean arrival [format %.3f $mean] ns"
 
