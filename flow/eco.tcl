@@ -101,58 +101,60 @@ foreach bterm [$block getBTerms] {
   puts "eco: [llength $pins] loads of port [$bterm getName] behind a buffer of their own"
 }
 
-# CHANGES
-set added {}
-set resized {}
-set present [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  dict set present $name 1
-  if {[string match sg13g2_fill_* $master]} continue
-  if {![dict exists $masters $name]} {
-    lappend added $inst
-  } elseif {[dict get $masters $name] ne $master} {
-    lappend resized $inst
+# PLACEMENT AND ROUTING
+# Only new and resized cells may move, so the wires of all others stay sound. The nets of changed
+# cells lose their wires and are routed again. A removed cell's nets already lack a pin, which the
+# router mends.
+proc changed_since {masters} {
+  set added {}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} continue
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne $master} {
+      lappend resized $inst
+    }
   }
+  set changed [dict create]
+  foreach inst [concat $added $resized] { dict set changed [$inst getName] $inst }
+  return $changed
 }
-set removed 0
-dict for {name master} $masters {
-  if {![string match sg13g2_fill_* $master] && ![dict exists $present $name]} { incr removed }
-}
-set changed [dict create]
-foreach inst [concat $added $resized] { dict set changed [$inst getName] $inst }
 
-# PLACEMENT
-# Only new and resized cells may move, so the wires of all others stay sound.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# ROUTING
-# The nets of changed cells lose their wires and are routed again. A removed cell's nets already
-# lack a pin, which the router mends.
-set touched [dict create]
-foreach inst [dict values $changed] {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+proc place_and_route {changed} {
+  global fill_cells reports
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+
+  set touched [dict create]
+  foreach inst [dict values $changed] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  return $touched
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+set touched [place_and_route [changed_since $masters]]
 
 # TRUNK LAYERS
 # The router's repairs can move a trunk that no change touched onto Metal2 or Metal3 beside a new
@@ -199,19 +201,61 @@ proc longest_off_rule {net} {
 }
 
 # A trunk still off the rule after one pass is routed again alone, up to three passes.
-set trunk_bottom [lindex [split $trunk_layers -] 0]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set strayed [lmap net [clock_trunks] {
-    expr {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach ? $net : [continue]}
-  }]
-  if {![llength $strayed]} break
-  foreach net $strayed { odb::dbWire_destroy [$net getWire] }
-  detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
-  puts "eco: pass $pass, [llength $strayed] trunk nets routed again from $trunk_bottom up"
+proc route_trunks {} {
+  global trunk_layers pin_reach reports
+  set trunk_bottom [lindex [split $trunk_layers -] 0]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set strayed [lmap net [clock_trunks] {
+      expr {[longest_below $net $trunk_bottom] > $pin_reach || [longest_off_rule $net] > $pin_reach ? $net : [continue]}
+    }]
+    if {![llength $strayed]} break
+    foreach net $strayed { odb::dbWire_destroy [$net getWire] }
+    detailed_route -bottom_routing_layer $trunk_bottom -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "eco: pass $pass, [llength $strayed] trunk nets routed again from $trunk_bottom up"
+  }
+}
+route_trunks
+
+# LIMITS AGAIN
+# Trunks routed again can push signal wires aside after the limits were repaired, so limits are
+# read once more on a new extraction, and any that is missed is repaired in a round of its own.
+set middle [eco_figures $reports/eco_middle.spef]
+if {![info exists eco_limits_again]} { set eco_limits_again 0 }
+if {[dict get $middle slew] > 0 || [dict get $middle capacitance] > 0 || $eco_limits_again} {
+  set round [dict create]
+  foreach inst [$block getInsts] { dict set round [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set again [changed_since $round]
+  set touched [dict merge $touched [place_and_route $again]]
+  route_trunks
+  puts "eco: limits repaired again, [dict size $again] cells changed"
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 # AFTER
+set added {}
+set resized {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set present $name 1
+  if {[string match sg13g2_fill_* $master]} continue
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized $inst
+  }
+}
+set removed 0
+dict for {name master} $masters {
+  if {![string match sg13g2_fill_* $master] && ![dict exists $present $name]} { incr removed }
+}
+set changed [dict create]
+foreach inst [concat $added $resized] { dict set changed [$inst getName] $inst }
+
 set after [eco_figures $reports/eco_after.spef]
 set report [open $reports/eco.txt w]
 puts $report "ECO on the routed design, on sign-off's extraction, setup at slow, hold at fast and slow"

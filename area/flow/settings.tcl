@@ -51,6 +51,7 @@ set hold_margin 0.1                 ;# ns at both corners, ahead of routing
 set recover_margin 0.9              ;# ns of setup that power recovery leaves every path on estimates
 set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
+set eco_limits_again 1             ;# sign-off read 0.809 ns where this extraction read under 0.8 ns
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL
