@@ -7,6 +7,8 @@ Release 1.6, the area-recovered block for a smaller die, has release 1.4's inter
 
 Release 1.7, the 150 MHz grade of release 1.6, has release 1.4's interface and ID (0x5643_0340) with clk at 150 MHz (6.666 ns) and pclk at 75 MHz (13.332 ns), in release 1.6's outline with every pin at release 1.6's place. Cycle counts at the ports are release 1.6's, so a beam takes 768 clk cycles (5.12 us) and the gate event leaves exactly 5 cycles after its sample. The port budgets in ns are release 1.0's.
 
+The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with the FLUSH wait and the AXI slave's order mended, and reads that release's ID. This specification gives their behaviour, and every statement below for release 1.x holds for release 1.x.1. Releases 1.0 to 1.7 as first built differ in those two places, which the integration notes list under Choosing a release.
+
 Ports
 -----
 
@@ -114,7 +116,7 @@ Backwall gates
   Gate k (1 to 3) opens at G_k = t_i + GATE_DELAY_k and writes the gained samples G_k to G_k + 255 to echo memory k of a buffer set. GATE_DELAY_k may be 0. A window whose last sample lies beyond t = 65535 never completes.
 
 Buffer sets
-  There are two sets of three memories. The beam claims a free set at the first sample of its earliest window, taking set 0 when both are free. If neither is free, the beam is dropped. If the next ``bf_first`` comes before all three windows have completed, the beam is dropped and its set is freed. A dropped beam adds one to BEAM_DROPS and sets BEAM_DROP. Its event is still sent. A beam without a trigger claims no set and is not counted as dropped. When all three windows are complete, the set is queued for the correlator, and sets are correlated in the order in which they were completed. A set is free again after the correlator's last read of it.
+  There are two sets of three memories. The beam claims a free set at the first sample of its earliest window, taking set 0 when both are free. If neither is free, the beam is dropped. If the next ``bf_first`` comes before all three windows have completed, the beam is dropped and its set is freed. A dropped beam adds one to BEAM_DROPS and sets BEAM_DROP. Its event is still sent. A beam without a trigger claims no set, is not counted as dropped, and completes when its search ends. When all three windows are complete, the set is queued for the correlator, and sets are correlated in the order in which they were completed. A set is free again after the correlator's last read of it.
 
 Correlation
   Correlation n (1 and 2) takes the template T[i] = E_n[(TEMPLATE_OFFSET + i) mod 256], i = 0 to 63, and the search S[j] = E_n+1[j], where E_k is the content of echo memory k. For each lag m from 0 to 191 the value is c_n[m] = sum over i of (T[i] x S[m + i]) >> 1, with an arithmetic shift on each product. Every value fits 28 bits, signed, without overflow.

@@ -6,48 +6,52 @@ VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspec
 Releases
 --------
 
+The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with two faults of the RTL mended: a FLUSH now waits for a beam whose ``bf_first`` was sampled one to three clk cycles before the edge that takes the write, and a read waiting among back-to-back writes is taken before the next write (VIRDEN-CTM integration notes, Choosing a release). Each was laid out again from its repaired RTL with its own flow and signed off again (run r28). They read the IDs of the releases that they repair.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 14 60 20
+   :widths: 7 14 59 20
 
    * - Release
-     - Commit
+     - Tag
      - What it is
      - Built and signed off by
-   * - 1.0
-     - b612f1d (tag v1.0)
+   * - 1.0.1
+     - v1.0.1
      - the block as specified, thickness truncated, ID version 1
      - ``make signoff``
-   * - 1.1
-     - 127fd06 (tag v1.1)
-     - ECO 1.1 on release 1.0's routed database: thickness rounded to nearest, ID version 2 (0x5643_0240), nothing else changed
+   * - 1.1.1
+     - v1.1.1
+     - ECO 1.1 on release 1.0.1's routed database: thickness rounded to nearest, ID version 2 (0x5643_0240), nothing else changed
      - ``make signoff-eco1``
-   * - 1.2
-     - 78c41b2 (tag v1.2)
-     - power recovery: release 1.1's function and testbench in a new implementation with clock gates in the RTL, release 1.0's outline and pins, 89.4 mW at the workload
+   * - 1.2.1
+     - v1.2.1
+     - power recovery: release 1.1's function and testbench in a new implementation with clock gates in the RTL, release 1.0's outline and pins
      - ``make signoff-lp``
-   * - 1.3
-     - 0e56e56 (tag v1.3)
-     - 150 MHz grade of release 1.2 (clk 6.666 ns, pclk 13.332 ns): the same function, outline and pins, SRAM clocks ahead of their read captures, a new lane accumulate and link select, 104.0 mW at the workload
+   * - 1.3.1
+     - v1.3.1
+     - 150 MHz grade of release 1.2 (clk 6.666 ns, pclk 13.332 ns): the same function, outline and pins, SRAM clocks ahead of their read captures, a new lane accumulate and link select
      - ``make signoff-150``
-   * - 1.4
-     - acc9801 (tag v1.4)
-     - metal-only ECO on release 1.3's routed database: a thickness of 0 is no reading, ID version 3 (0x5643_0340), wired from 35 of release 1.3's spare cells on Metal1 to Metal3, every base layer and every layer from Via3 up unchanged
+   * - 1.4.1
+     - v1.4.1
+     - metal-only ECO on release 1.3.1's routed database: a thickness of 0 is no reading, ID version 3 (0x5643_0340), wired from 31 of release 1.3.1's spare cells on Metal1 to Metal3, every base layer and every layer from Via3 up unchanged
      - ``make signoff-eco2``
-   * - 1.5
-     - 98d4d2f (tag v1.5)
-     - deep-band derivative, a new part: release 1.4's function with a band of 256 rows in four 1024x64 grid memories, a grid clear of 1,024 cycles, ID version 4 (0x5643_0440), at 130 MHz, laid out from synthesis in its own outline of 3071.56 x 1535.78 um with release 1.0's pin names, edges and order, 90.8 mW at the workload
+   * - 1.5.1
+     - v1.5.1
+     - deep-band derivative, a new part: release 1.4's function with a band of 256 rows in four 1024x64 grid memories, a grid clear of 1,024 cycles, ID version 4 (0x5643_0440), at 130 MHz, in its own outline of 3071.56 x 1535.78 um with release 1.0's pin names, edges and order
      - ``make signoff-band256``
-   * - 1.6
-     - 1d98b21 (tag v1.6)
-     - area-recovered block, a new part: release 1.4's function, testbench and ID (0x5643_0340) at 130 MHz with the lanes paired on one template leaf, one resolved 22-bit product per lane and q-only scan flip-flops, laid out from synthesis in its own outline of 2738.40 x 1369.20 um (3.749 mm², 9.8 % below 4.155 mm²) with release 1.0's pin names, edges and order, 69.0 mW at the workload
+   * - 1.6.1
+     - v1.6.1
+     - area-recovered block, a new part: release 1.4's function, testbench and ID (0x5643_0340) at 130 MHz with the lanes paired on one template leaf, one resolved 22-bit product per lane and q-only scan flip-flops, in its own outline of 2738.40 x 1369.20 um (3.749 mm², 9.8 % below 4.155 mm²) with release 1.0's pin names, edges and order
      - ``make signoff-area``
-   * - 1.7
-     - ed39e01 (tag v1.7)
-     - 150 MHz grade of release 1.6 (clk 6.666 ns, pclk 13.332 ns): release 1.6's RTL, function, testbench and ID (0x5643_0340) in release 1.6's die and pins, with release 1.3's 150 MHz synthesis settings, SRAM clock lead and port register leaves, an earlier clock on the lanes' operand registers and reset trees rebuilt by place, 80.8 mW at the workload
+   * - 1.7.1
+     - v1.7.1
+     - 150 MHz grade of release 1.6 (clk 6.666 ns, pclk 13.332 ns): release 1.6's RTL, function, testbench and ID (0x5643_0340) in release 1.6's die and pins, with release 1.3's 150 MHz synthesis settings, SRAM clock lead and port register leaves, an earlier clock on the lanes' operand registers and reset trees rebuilt by place
      - ``make signoff-area150``
 
-All eight releases are signed off at the derated slow corner and at the fast corner in both modes. A fresh clone of ed39e01 (tag v1.7) ran ``make signoff``, ``make signoff-eco1``, ``make signoff-lp``, ``make signoff-150``, ``make signoff-eco2``, ``make signoff-band256``, ``make signoff-area`` and ``make signoff-area150 SIGNOFF_FLAGS=--release`` one after the other in 12,206 s (run r26). The sign-off command ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, every one of the project's own scripts passed on each release's layout (release 1.7's with its port register row in signoff/pending), and every hand-off view of releases 1.1 to 1.7 was read back. Each release's rows of runs/signoff.csv held, and the final DEFs of releases 1.0 to 1.6 are r06's, r08's, r11's, r13's, r16's, r19's and r22's byte for byte, and release 1.7's is r25's.
+All eight repaired releases are signed off at the derated slow corner and at the fast corner in both modes (run r28). Each sign-off ran with ``SIGNOFF_FLAGS=--record`` in the working copy, one at a time, and ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, with every one of the project's own scripts passing on its layout, releases 1.3.1, 1.4.1 and 1.7.1 with their port register rows in signoff/pending, and every hand-off view read back. The eight took 9,387 s. The tags v1.0.1 to v1.7.1 are on commit 637272b, where each release's layout targets, run once more, keep the final DEF of its sign-off byte for byte.
+
+Releases 1.0 to 1.7 as first built carry both faults and are withdrawn. Their tags and commits are v1.0 (b612f1d), v1.1 (127fd06), v1.2 (78c41b2), v1.3 (0e56e56), v1.4 (acc9801), v1.5 (98d4d2f), v1.6 (1d98b21) and v1.7 (ed39e01), and their results are kept under Releases 1.0 to 1.7 as first built.
 
 Sources
 -------
@@ -63,13 +67,242 @@ Sources
 Layouts
 -------
 
-The README shows the routed block of release 1.7 (run r25, runs/pictures/r25_routed_wires_small.png), which has release 1.6's arrangement, with its signal and clock wires and without the power grid. The echo memories are in the west corners, the four 512x64 grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the west half and the middle band. Release 1.6 is the same arrangement at 130 MHz (runs/pictures/r22_routed_wires_small.png), and release 1.5 has it with 1024x64 banks in a larger outline (runs/pictures/r19_routed_wires_small.png). Releases 1.0 to 1.3 share a smaller outline with the same pins and macro places (runs/pictures/r06_routed_wires.png, r11_routed_wires.png, r14_routed_wires.png), and release 1.4 is release 1.3's layout with 35 spare gates wired in (runs/pictures/r16_routed_wires_small.png, and r16_used_spares.png with the used spares in green and the two changed registers in yellow).
+The README shows the routed block of release 1.7.1 (run r28, runs/pictures/r28_routed_wires_small.png), which has release 1.6's arrangement, with its signal and clock wires and without the power grid. The echo memories are in the west corners, the four 512x64 grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the west half and the middle band. Release 1.6.1 is the same arrangement at 130 MHz, and release 1.5.1 has it with 1024x64 banks in a larger outline. Releases 1.0.1 to 1.3.1 share a smaller outline with the same pins and macro places, and release 1.4.1 is release 1.3.1's layout with 31 spare gates wired in. The pictures of the first builds are runs/pictures/r06, r11, r14, r16, r19, r22 and r25_routed_wires.png.
 
 Targets and results
 -------------------
 
-Release 1.0's figures come from the closing run r06 (commit ffa53b2), whose layout r07, r08, r11 and r14 rebuilt byte for byte. Release 1.1's come from its recorded run in r08, release 1.2's from its recorded run and its release run in r11, and release 1.3's from its recorded run (r13) and its release run in r14. Release 1.4's come from r16, release 1.5's from its recorded run r19, which its release run r20 repeated, release 1.6's from its recorded run r22, which its release run r23 repeated, and release 1.7's from its recorded run r25, which its release run r26 repeated. The README's table gives the same figures without their notes.
+Each column is the recorded sign-off of a repaired release in run r28. The requirements per release are those under Releases 1.0 to 1.7 as first built, which also give the ECO bounds and each figure's notes for the first builds. Releases 1.2.1 and 1.3.1 keep release 1.0's die, which their netlists fill to 59.2 and 59.6 % on the floorplan, and every other target is met.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 7 7 7 7 7 7 7 7
+
+   * - Target
+     - Requirement
+     - 1.0.1
+     - 1.1.1
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+     - 1.6.1
+     - 1.7.1
+   * - clk period (ns)
+     - 7.692, or 6.666 for 1.3, 1.4, 1.7
+     - 7.692
+     - 7.692
+     - 7.692
+     - 6.666
+     - 6.666
+     - 7.692
+     - 7.692
+     - 6.666
+   * - Setup, func, slow (ns)
+     - >= 0
+     - +0.727
+     - +0.724
+     - +0.369
+     - +0.020
+     - +0.020
+     - +0.279
+     - +0.616
+     - +0.159
+   * - Setup, shift, slow (ns)
+     - >= 0
+     - +1.033
+     - +1.033
+     - +1.653
+     - +0.548
+     - +0.548
+     - +1.522
+     - +1.502
+     - +1.732
+   * - Hold, fast (ns)
+     - >= 0
+     - +0.089
+     - +0.089
+     - +0.076
+     - +0.076
+     - +0.076
+     - +0.102
+     - +0.078
+     - +0.076
+   * - Hold, slow (ns)
+     - >= 0
+     - +0.210
+     - +0.212
+     - +0.219
+     - +0.299
+     - +0.299
+     - +0.288
+     - +0.214
+     - +0.246
+   * - Beam throughput (cycles)
+     - 768
+     - 768
+     - 768
+     - 768
+     - 768
+     - 768
+     - 768
+     - 768
+     - 768
+   * - Gate event latency (cycles)
+     - <= 6
+     - 5
+     - 5
+     - 5
+     - 5
+     - 5
+     - 5
+     - 5
+     - 5
+   * - Cells placed and routed
+     - about 105,000
+     - 112,298
+     - 112,452
+     - 102,666
+     - 104,708
+     - 104,708
+     - 103,296
+     - 98,454
+     - 102,909
+   * - SRAM macros
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+   * - Die area, 2:1 (mm²)
+     - <= 5.13 for 1.5, <= 3.75 for 1.6, 1.6's die for 1.7
+     - 4.155
+     - 4.155
+     - 4.155
+     - 4.155
+     - 4.155
+     - 4.717
+     - 3.749
+     - 3.749
+   * - Floorplan utilization (%)
+     - 62, <= 62.5 for 1.7
+     - 62.0
+     - 62.0
+     - 59.2
+     - 59.6
+     - 59.6
+     - 62.12
+     - 61.70
+     - 62.40
+   * - Transition violations
+     - 0 (0.8 ns data, 0.4 ns clock)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Worst data transition, slow (ns)
+     - <= 0.8
+     - 0.747
+     - 0.747
+     - 0.772
+     - 0.711
+     - 0.711
+     - 0.658
+     - 0.720
+     - 0.685
+   * - Clock pin transition, slow (ns)
+     - <= 0.4
+     - 0.333
+     - 0.333
+     - 0.371
+     - 0.377
+     - 0.377
+     - 0.357
+     - 0.324
+     - 0.338
+   * - Static IR drop, worse rail (%)
+     - <= 2
+     - 0.118
+     - 0.118
+     - 0.124
+     - 0.134
+     - 0.134
+     - 0.178
+     - 0.115
+     - 0.115
+   * - Clock trunk pieces off the rule
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - DRC, LVS, antenna faults
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Mutants caught, all of 30
+     - sign-off's bar
+     - 26
+     - 26
+     - 27
+     - 27
+     - 27
+     - 27
+     - 28
+     - 28
+   * - Mutants caught, control of 20
+     - sign-off's bar
+     - 19
+     - 19
+     - 19
+     - 18
+     - 18
+     - 18
+     - 17
+     - 17
+   * - Line coverage (%)
+     - sign-off's bar
+     - 99.0
+     - 99.0
+     - 99.3
+     - 99.5
+     - 99.5
+     - 99.5
+     - 99.5
+     - 99.5
+   * - Workload power (mW)
+     - reported for 1.0, 1.1, <= 100 for 1.2, 1.5, 1.6, <= 118.4 for 1.3, 1.4, <= 88.0 for 1.7
+     - 117.8
+     - 117.9
+     - 90.6
+     - 104.8
+     - 104.8
+     - 90.9
+     - 69.2
+     - 81.4
+
+Releases 1.0 to 1.7 as first built
+----------------------------------
+
+These are the results of the withdrawn builds, kept with their notes as the record of those releases. A fresh clone of ed39e01 (tag v1.7) ran the eight sign-offs one after the other in 12,206 s (run r26), each ending SIGNOFF PASS with every own script passing and every final DEF that of its recorded run byte for byte. Release 1.0's figures come from the closing run r06 (commit ffa53b2), release 1.1's from r08, release 1.2's from r11, release 1.3's from r13 and r14, release 1.4's from r16, release 1.5's from r19, release 1.6's from r22 and release 1.7's from r25.
 
 Setup at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,7 +825,22 @@ Slacks are at slow on placement estimates with the clock tree and no setup repai
 Open items
 ----------
 
-``signoff/pending`` holds two rows of the project's own, which sign-off does not judge: the link registers of releases 1.3 and 1.4, and release 1.7's west input registers, against the plan's 0.1 ns window. The locked cells limit of 210,000 is a ceiling at twice the planned size of about 105,000 instances, and the planned size is judged under Targets and results, Size. What remains is listed here and in the documents:
+These stand for releases 1.0.1 to 1.7.1 (run r28). ``signoff/pending`` holds two rows of the project's own, which sign-off does not judge, and the port register window check of releases 1.3.1, 1.4.1 and 1.7.1 holds each to its row (``make s150-port-window``, ``eco2-port-window``, ``area150-port-window``).
+
+- Releases 1.3.1 and 1.4.1: 191 of the 258 clk port registers, the row FIFO's skid and link registers, the event outputs and west input registers, lie -0.101 to -0.284 ns from the mean clk arrival at slow on sign-off's extraction, against the plan's 0.1 ns, and every port register lies within 0.095 ns at fast (signoff/port_window_1v3.txt). The block's port timing is signed off on these arrivals, and sign-off's own port skew bound of 0.5 ns holds, but a chip budget that takes the plan's window for these ports at slow is 0.184 ns short.
+- Release 1.7.1: ``input_valid`` and ``word_taken`` lie 0.449 and 0.434 ns early at slow and up to 0.165 ns early at fast (signoff/port_window_1v7.txt). The other 290 port registers lie within 0.1 ns at both corners.
+- Sign-off's mutant draw on releases 1.2.1 and later keeps one survivor in the repaired FLUSH count, ``flush_request`` stuck at 0 where the counted starts are marked, since the locked testbench has no FLUSH that close to a ``bf_first``. The project's FLUSH port test fails on it (``make port-tests-fails``), but sign-off does not run that bench, so the survivor stays in sign-off's count (VIRDEN-CTM verification, Port tests).
+- Release 1.3.1 carries an antenna diode beside one SRAM address pin, listed in ``s150/flow/settings.tcl``, because sign-off's antenna check counts Metal2 on that net that the layout tool's check leaves out. The other releases pass sign-off's check without one, and no other net was compared between the two checks.
+- Releases 1.3.1 and 1.4.1 meet setup by +0.020 ns at slow, on a grid update path, with the ECO stage repairing setup to 0.1 ns on the flow's extraction, which reads about 0.05 ns above sign-off's.
+- The port budgets of the global route and ECO stages, and the slow corner's derate on the fast corner, are as recorded under the first builds and in the plan (VIRDEN-CTM plan, Next release, run r27). The corner budgets trial was not repeated on the repaired sources.
+- Power comes from zero-delay activity, so glitch power is left out, and delay-annotated power was not run.
+- Not run on the repaired releases: the kit's extra DRC and density rules, the kit's LVS of the hand-off netlists, seeded mutant draws, a release run from a fresh clone, and the measurements of the integration notes' release sections (clock arrivals and supply per release), which give the first builds' figures.
+- Mutant survivor 97 of releases 1.6.1 and 1.7.1 (``sum_valid`` stuck at 1) is still a miss of the locked testbench, refuted only by the lane pair proof (VIRDEN-CTM verification, Release 1.6).
+
+Open items of the first builds
+------------------------------
+
+``signoff/pending`` held two rows of the project's own, which sign-off does not judge: the link registers of releases 1.3 and 1.4, and release 1.7's west input registers, against the plan's 0.1 ns window. The locked cells limit of 210,000 is a ceiling at twice the planned size of about 105,000 instances, and the planned size is judged under Targets and results, Size. What remains is listed here and in the documents:
 
 - Mutants that no port shows, argued in the verification notes: the five survivors of release 1.0's default draw (release 1.2's default draw keeps two of them and adds a clock gate's test pin stuck at 1), and the survivors of the draws with seeds 2 and 3. All draws meet the bar on the RTL of releases 1.1 to 1.3. Release 1.3's added bench lines catch ``tracking`` stuck at 1, which release 1.2 left open. Release 1.3's draws bring five survivors in RTL that release 1.2 already had. Its bench lines now catch ``ev_amplitude`` without its reset, three more (``beam_open`` set on completion, ``job_loaded`` inverted, a state test in the converter's ``flat_q``) are argued with proofs of the units concerned, now kept in ``tests/proofs/`` (``make s150-proofs``, and ``make s150-proofs-fails`` on a visible mutant of each unit), and ``group_accumulate`` without its reset is argued and compared in simulation only, since no port shows it and no bench test can catch it (run r15, VIRDEN-CTM verification).
 - Release 1.3's link registers lie -0.103 to +0.111 ns from the mean clock arrival at slow (-0.096 to +0.082 ns at fast), 11 ps outside the plan's 0.1 ns at slow (run r13, signoff/pending). Four further layouts reached 0.106 ns at best. Sign-off's own bound holds. Release 1.4 keeps release 1.3's clock tree unchanged, and with it the same figures.
@@ -633,7 +881,7 @@ The project needs these installed tools: ``signoff`` (the project's sign-off com
    * - Command
      - What it does
    * - ``make ci``
-     - the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check; then release 1.6's function checks, coverage, mutants and lane pair proofs, and its flow from synthesis through detailed routing with the same checks; then release 1.7's function checks, coverage, mutants, its lane pair, clamp and taps proofs with their mutants, the cycle comparison with release 1.6 and its failing copy, and its flow from synthesis through detailed routing with the same checks. The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (run r26)
+     - the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check; then release 1.6's function checks, coverage, mutants and lane pair proofs, and its flow from synthesis through detailed routing with the same checks; then release 1.7's function checks, coverage, mutants, its lane pair, clamp and taps proofs with their mutants, the cycle comparison with release 1.6 and its failing copy, and its flow from synthesis through detailed routing with the same checks; and the port tests on every release's copy with their failing inputs (``make ci-ports``). The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (run r28)
    * - ``make signoff``
      - release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (``SIGNOFF_FLAGS=--record`` or ``--release`` pass on)
    * - ``make signoff-eco1``
@@ -641,15 +889,19 @@ The project needs these installed tools: ``signoff`` (the project's sign-off com
    * - ``make signoff-lp``
      - release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and ``lp/rtl.patch``, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and ``make handoff-lp``
    * - ``make signoff-150``
-     - release 1.3: builds its copy from release 1.2's with ``s150/rtl.patch`` and ``s150/bench.patch``, synthesizes and lays it out to GDS against ``s150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts and the spare check on its layout and ``make handoff-150``
+     - release 1.3: builds its copy from release 1.2's with ``s150/rtl.patch`` and ``s150/bench.patch``, synthesizes and lays it out to GDS against ``s150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the spare check and the port register window on its layout and ``make handoff-150``
    * - ``make signoff-eco2``
-     - release 1.4: builds release 1.3's layout, applies ``eco/eco2/`` to a copy of release 1.3's sources and synthesizes it, runs the ECO stage on release 1.3's final DEF, the GDS and its per-layer comparison with release 1.3's, equivalence and the ECO report, then its whole sign-off, the own scripts and the spare check with the used list on its layout and ``make handoff-eco2`` (views, LEF pins against release 1.0's, and the changed-mask list)
+     - release 1.4: builds release 1.3's layout, applies ``eco/eco2/`` to a copy of release 1.3's sources and synthesizes it, runs the ECO stage on release 1.3's final DEF, the GDS and its per-layer comparison with release 1.3's, equivalence and the ECO report, then its whole sign-off, the own scripts, the spare check with the used list and the port register window on its layout and ``make handoff-eco2`` (views, LEF pins against release 1.0's, and the changed-mask list)
    * - ``make signoff-band256``
      - release 1.5: builds its copy from release 1.4's with the patches of ``band256/``, synthesizes and lays it out to GDS in its own outline against ``band256/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the floorplan check and the spare check on its layout and ``make handoff-band256`` (views, and LEF pins against release 1.0's names, edges, layers and order)
    * - ``make signoff-area``
      - release 1.6: builds its copy from release 1.4's with ``area/rtl.patch``, synthesizes and lays it out to GDS in its own outline against ``area/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the floorplan check, the spare check and the path classes on its layout, ``make handoff-area`` (views, and LEF pins against release 1.0's names, edges, layers and order) and its power split with the idle run
    * - ``make signoff-area150``
-     - release 1.7: builds its copy from release 1.6's, synthesizes it with release 1.3's 150 MHz settings and lays it out to GDS in release 1.6's outline against ``area150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the floorplan check, the spare check, the path classes and the port register clocks on its layout, ``make handoff-area150`` (views, LEF size and pins against release 1.6's, and against release 1.0's edges, layers and order) and its power split with the idle run
+     - release 1.7: builds its copy from release 1.6's, synthesizes it with release 1.3's 150 MHz settings and lays it out to GDS in release 1.6's outline against ``area150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the floorplan check, the spare check, the path classes and the port register window on its layout, ``make handoff-area150`` (views, LEF size and pins against release 1.6's, and against release 1.0's edges, layers and order) and its power split with the idle run
+   * - ``make port-tests``, ``make port-tests-fails``, ``make ci-ports``
+     - the FLUSH race and AXI order benches at the ports on release 1.0's RTL (``PORT_RTL`` and ``PORT_DIR`` give another copy), the same on release 1.0's RTL with the mends taken out and with the surviving start mutant, where each must fail on its own error, and both benches on all eight copies. Every release's own scripts run them on its copy
+   * - ``make s150-port-window``, ``make eco2-port-window``, ``make area150-port-window``
+     - the port registers' clock latencies at slow and fast on sign-off's extraction, held to the 0.1 ns window and to the release's pending row, and the judge run on three planted faults, where it must fail
    * - ``make area150-trial``, ``make area150-trial-power``
      - release 1.7's trial: every lever's variant placed with its tree and no setup repair, its floorplan check, area split and placed path classes, tabulated in ``build/area150_trial/table.txt``; the base variant's workload power
    * - ``make area150-proofs``, ``make area150-proofs-fails``, ``make area150-cycles``, ``make area150-cycles-fails``
@@ -739,8 +991,10 @@ Repository
      - the corner budgets trial on release 1.7's sources: its patch of the stage scripts, the corner budgets script, the readings, its table script and its make include
    * - ``tests/cycles/``
      - the cycle-for-cycle comparison of two releases' RTL at every port
+   * - ``tests/ports/``
+     - the FLUSH race and AXI order benches at the ports, their make include, the patch that takes the mends out and the start mutant
    * - ``signoff/``
-     - sign-off configurations of the eight releases, locked limits, pending items
+     - sign-off configurations of the eight releases, locked limits, pending items and the port registers that the pending rows name
    * - ``doc/``
      - plan, interface, integration notes, release record, review table, test plan
    * - ``runs/``

@@ -969,6 +969,8 @@ The offset of 2 cycles takes the read at exactly six edges.
 
 ``make port-tests-fails`` applies tests/ports/unmended.patch, which restores the FLUSH count and the slave's handshake as they were before the repair, to a copy of release 1.0's RTL, and passes only when each bench fails there on its own fault. The FLUSH rounds with k of 1 to 3 send row 0 without beam 0x14's reading, and the second FLUSH then sends row 0 again. The rounds without a trigger and the cut round send row 0 at E + 88 or E + 89, before beam 0x14 can have completed. The reference and k of 4 and 6 pass. The read among writes waits 104 to 107 edges, with 34 or 35 writes passing it. The same benches also fail on every release's copy made from the sources before the repair, and pass on every copy made after it (run r28).
 
+Sign-off's default draw on the repaired RTL of releases 1.2.1 to 1.7.1 leaves one new survivor in control logic, ``flush_request`` stuck at 0 in the condition that marks the counted starts (``u_grid.start_counted``). With it, the delayed start of a beam counted at the request is taken for a later beam, which then stops the wait from counting the end of a beam that gives no result. The locked testbench has no FLUSH that close to a ``bf_first``, because the reference model refuses one. The rounds without a trigger fail on it, since the FLUSH never completes, and ``make port-tests-fails`` applies it to release 1.0's RTL (tests/ports/start_counted_stuck.patch) and must see ``flush_race_tb`` fail. Sign-off runs the locked testbench alone, so the survivor stays in its count (run r28).
+
 Not covered by these benches:
 
 - k of 0 and 5, and a ``bf_first`` sampled at the very edge that takes the write, which the specification leaves either way.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %. Release 1.7 keeps that core, where its netlist gives 62.4 %, and its slacks are at 6.666 ns.
+One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %. Release 1.7 keeps that core, where its netlist gives 62.4 %, and its slacks are at 6.666 ns. The r28 rows are the repaired releases' sign-offs, one row each, with the release in the stage column, each over its own core.
 
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 Run   Commit     Lanes Stage     WNS (ns)  TNS (ns)  Hold (ns)      Overflow DRC   Cell area   Util.
@@ -33,6 +33,14 @@ r24   2301916    64    placement -0.400    n/a       +0.103         0        n/a
 r25   ed39e01    64    sign-off  +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 r26   ed39e01    64    release   +0.083    0         +0.099         0        0     1.50 mm2    66.5 %
 r27   dee1aa6    64    trial     +0.127    0         +0.093         0        n/a   1.49 mm2    66.1 %
+r28   94c2e37    64    1.0.1     +0.727    0         +0.089         0        0     1.72 mm2    65.0 %
+r28   0234b53    64    1.1.1     +0.724    0         +0.089         0        0     1.72 mm2    65.1 %
+r28   e40d992    64    1.2.1     +0.369    0         +0.076         0        0     1.66 mm2    63.6 %
+r28   1bf423b    64    1.3.1     +0.020    0         +0.076         0        0     1.67 mm2    63.9 %
+r28   4a0a7ac    64    1.4.1     +0.020    0         +0.076         0        0     1.67 mm2    63.9 %
+r28   c406bd3    64    1.5.1     +0.279    0         +0.102         0        0     1.66 mm2    66.0 %
+r28   e40d992    64    1.6.1     +0.616    0         +0.078         0        0     1.46 mm2    65.2 %
+r28   e40d992    64    1.7.1     +0.159    0         +0.076         0        0     1.50 mm2    66.5 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -64,3 +72,4 @@ Records:
 - r25_area150_signoff.rst: release 1.7's recorded sign-off (SIGNOFF PASS, 80.85 mW), its path classes placed and routed, the reset trees, port register clocks, clocks, cells and power.
 - r26_release_1v7.rst: the release run of all eight releases from one fresh clone of ed39e01, release 1.7 with the release bars (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run with release 1.7's steps (2,785 s).
 - r27_corner_budgets.rst: the cause of the hold padding on release 1.7's port paths (port budgets picked before the parasitics at the global route and ECO stages, and the slow corner's derate on the fast corner), the same reading on every release, and the trial layout with each corner's budgets (sign-off's slack, electrical, clock and power checks passed, setup +0.127 ns, 80.53 mW).
+- r28_repair.rst: the FLUSH and AXI repair in every release, the port tests before and after it, what each rebuilt layout met and its change, the recorded sign-offs of releases 1.0.1 to 1.7.1 (SIGNOFF PASS each) and the port register window on releases 1.3.1, 1.4.1 and 1.7.1.
