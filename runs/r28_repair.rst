@@ -126,6 +126,11 @@ The window judge ran in each of these releases' own scripts on sign-off's extrac
 
 The figures were first read on the sign-off extraction of ``--only slack,electrical`` runs of the same layouts, and the own scripts of the whole sign-offs read them again.
 
+CI
+--
+
+CI dry runs on clean clones with an empty HOME passed on 50133b9 in 2,295 s, on c406bd3 in 2,122 s, on 1bf423b in 2,277 s, on 4a0a7ac in 2,141 s and on e40d992, the last commit that changes a file that a build or check reads, in 2,011 s, each beside a sign-off. Each left 25 to 26 GB in build/. CI now adds ``ci-ports``, the port tests on every release's copy with their failing inputs (18 to 25 s).
+
 Not run
 -------
 

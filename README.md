@@ -66,7 +66,7 @@ The project needs the `signoff` command, which is its only sign-off judge, and t
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, every release's function checks, mutants and proofs, its layout through detailed routing with its checks, and the port tests on every release's copy | 2,141 s (r28) |
+| `make ci` | the test command, every release's function checks, mutants and proofs, its layout through detailed routing with its checks, and the port tests on every release's copy | 2,011 s (r28) |
 | `make signoff` | release 1.0.1's layout to GDS, its whole sign-off and the own checks | 1,009 s (r28) |
 | `make signoff-eco1`, `-lp`, `-150`, `-eco2`, `-band256`, `-area`, `-area150` | the same for releases 1.1.1 to 1.7.1, with their hand-off views | 1,052 to 1,550 s each (r28) |
 | `make handoff`, `make handoff-area150` and the like | GDS, LEF, Liberty, netlists, SPEF and SDC of a release, read back | |
