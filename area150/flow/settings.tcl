@@ -86,7 +86,8 @@ set eco_hold_margin 0.05            ;# ns at both corners, on the routed design
 # a margin on the routed design.
 set eco_setup_margin 0.1            ;# ns at slow, on the routed design
 set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
-set eco_port_early 0.08             ;# ns ahead of the mean arrival, under the 0.1 ns window
+set eco_port_early 0.08             ;# ns from the mean arrival at either corner, under the 0.1 ns window
+set port_hold_cell sg13g2_dlygate4sd3_1 ;# in front of a delayed port register's input short of hold
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL

@@ -191,7 +191,10 @@ puts "sram clock: $moved of [llength $macros] clock pins moved up their branch"
 # Port budgets count from the mean arrival, so the registers next to the clk ports are held to it,
 # a leaf at a time: the west input registers, the link's skid and output registers, which take
 # gs_ready 3.5 ns into the cycle, and the event outputs.
-set mean [mean_clock_arrival clk slow]
+# The leaves are compared by their late arrivals, so the mean is taken over late arrivals too. The
+# constraints' mean lies midway between early and late, about 0.15 ns below it at slow.
+set mean [expr {[tcl::mathop::+ {*}[lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]] \
+  / [llength [all_registers -clock clk -clock_pins]] - $port_clock_offset}]
 set leaves [dict create]
 foreach pattern $port_registers {
   foreach pin [get_pins -quiet $pattern/CLK] {

@@ -12,6 +12,8 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 set reports $env(FLOW_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
+# Nets whose loads the ECO moved, drawn again at the next routing
+set rewired {}
 
 # Worst slacks and limit violations on sign-off's parasitics
 proc eco_figures {spef} {
@@ -42,6 +44,66 @@ proc changed_since {masters} {
   return $changed
 }
 
+# Whether a net's wire has a shape or a via above the layer named
+proc wired_above {net layer} {
+  set limit [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via ne "NULL" && [[$via getTopLayer] getRoutingLevel] > $limit} { return 1 }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Violations that a route report gives, and the signal nets with wire near them
+proc violation_boxes {report} {
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+proc nets_near {boxes margin skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]
+  }]
+  set found {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set near 0
+    while {!$near && [$shapes next $shape]} {
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} { set near 1; break }
+      }
+    }
+    if {$near} { lappend found $net }
+  }
+  return $found
+}
+
 proc place_and_route {changed} {
   global fill_cells reports trunk_layers pin_reach
   set locked {}
@@ -63,6 +125,11 @@ proc place_and_route {changed} {
       dict set touched [$net getName] $net
     }
   }
+  foreach name $::rewired {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  set ::rewired {}
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -86,6 +153,44 @@ proc place_and_route {changed} {
   set longest 0.0
   foreach net [clock_trunks] { set longest [expr {max($longest, [longest_below $net $trunk_bottom])}] }
   puts [format "eco: %d trunk nets routed again from %s up, longest piece below %.2f um" [llength $low] $trunk_bottom $longest]
+
+  # SPARE TIES
+  # Release 1.4's change is made in Metal1 to Metal3 alone and cuts the spares' tie wiring there, so
+  # a tie net that the router took above Metal3 is routed again on guides of Metal2 and Metal3.
+  global signal_layers spare_tie_layers
+  set high {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_tie_net_* [$net getName]] && [wired_above $net [lindex [split $spare_tie_layers -] end]]} {
+      lappend high $net
+    }
+  }
+  if {[llength $high]} {
+    set_routing_layers -signal $spare_tie_layers -clock $trunk_layers
+    global_route -start_incremental
+    foreach net $high { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    set_routing_layers -signal $signal_layers -clock $trunk_layers
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  set still [lmap net $high {
+    expr {[$net getWire] eq "NULL" || [wired_above $net [lindex [split $spare_tie_layers -] end]] ? [$net getName] : [continue]}
+  }]
+  puts "eco: [llength $high] spare tie nets routed again on $spare_tie_layers, [llength $still] unrouted or still above"
+
+  # ROUTE REPAIR
+  # The router can leave a short beside a new cell that routing the same nets again does not clear,
+  # so the signal nets near each violation are routed again, in a wider window each round, as in
+  # the routing stage.
+  set trunk_names [dict create]
+  foreach net [clock_trunks] { dict set trunk_names [$net getName] 1 }
+  foreach margin {1.0 2.0 4.0 8.0 16.0} {
+    set boxes [violation_boxes $reports/eco_drc.rpt]
+    if {![llength $boxes]} break
+    set nets [nets_near $boxes $margin $trunk_names]
+    puts [format "eco: %d violations, %d signal nets within %.1f um routed again" [llength $boxes] [llength $nets] $margin]
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
   return [dict keys $touched]
 }
 
@@ -94,8 +199,8 @@ set before [eco_figures $reports/eco_before.spef]
 set masters [masters_now]
 
 # FIRST ROUND
-# Clock splits and port register delays, then limits, setup at the slow corner and hold at both,
-# against the margin that the flow keeps.
+# Clock splits and antenna diodes, then limits, setup at the slow corner and hold at both, against
+# the margin that the flow keeps.
 remove_fillers
 
 # CLOCK SLEW
@@ -136,25 +241,127 @@ foreach net [clock_network] {
     [llength $loads] $split]
 }
 # PORT REGISTERS
-# Routing leaves some leaves of the port registers early against the mean arrival, which their
-# port budgets count from. Each such leaf takes a delay buffer in front of its registers.
-set mean [mean_clock_arrival clk slow]
-set leaves [dict create]
-foreach pattern $port_registers {
-  foreach pin [get_pins -quiet $pattern/CLK] {
-    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+# Port budgets count from the mean arrival at slow, midway between each register's early and late
+# arrival, so a port register's latency is read the same way. A leaf whose latest port register
+# lies more than eco_port_early ahead of the mean takes the number of delay buffers in front of its
+# registers that brings it nearest the mean. The clock splits speed up every leaf below them, so
+# the leaves are read on the second round's extraction, once the splits have their wires.
+proc clock_latency {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(clk \^\) r ([-+0-9.eE]+):([-+0-9.eE]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] at $corner"
   }
+  expr {($early + $late) / 2.0}
 }
-set delayed 0
-dict for {name pins} $leaves {
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-  if {$mean - $latest <= $eco_port_early} continue
-  incr delayed
-  insert_buffer -buffer_cell $port_buffer -net $name -load_pins $pins -buffer_name port_eco_$delayed -net_name port_eco_$delayed
-  # A leaf that now drives the delay buffer alone is a trunk.
-  if {![llength [clock_sinks [$block findNet $name]]]} { assign_ndr -ndr clock_trunk -net $name }
+
+# {leaf {pins buffers}} of the leaves to move, and the spread of all port registers around the mean
+# at slow. A leaf with a register more than eco_port_early from the mean at either corner takes the
+# count of delay buffers that brings its registers nearest the mean at both, or loses delay buffers
+# ahead of it (a negative count), which the tree stage put in on placement estimates. A buffer's
+# delay at fast is taken as its slow delay scaled by the ratio of the two corners' means.
+proc port_plan {} {
+  global port_registers port_step eco_port_early
+  set mean [mean_clock_arrival clk slow]
+  set mean_fast [mean_clock_arrival clk fast]
+  set step_fast [expr {$port_step * $mean_fast / $mean}]
+  set leaves [dict create]
+  foreach pattern $port_registers {
+    foreach pin [get_pins -quiet $pattern/CLK] {
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  if {![dict size $leaves]} { error "no port register matches $port_registers" }
+  set plan [dict create]
+  set offsets {}
+  dict for {name pins} $leaves {
+    set slow [lmap pin $pins { expr {[clock_latency $pin slow] - $mean} }]
+    set fast [lmap pin $pins { expr {[clock_latency $pin fast] - $mean_fast} }]
+    lappend offsets {*}$slow
+    set ends [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+    if {[tcl::mathfunc::max {*}[lmap end $ends { expr {abs($end)} }]] <= $eco_port_early} continue
+    set best 0
+    set least Inf
+    foreach count {0 1 -1 2 -2 3 -3 4 -4} {
+      lassign $ends low_slow high_slow low_fast high_fast
+      set worst [expr {max(abs($low_slow + $count * $port_step), abs($high_slow + $count * $port_step),
+        abs($low_fast + $count * $step_fast), abs($high_fast + $count * $step_fast))}]
+      if {$worst < $least} { set least $worst; set best $count }
+    }
+    if {$best != 0} { dict set plan $name [list $pins $best] }
+  }
+  list $plan $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
 }
-puts "eco: $delayed leaves of port registers delayed, against the mean arrival [format %.3f $mean] ns"
+
+# A delay buffer ahead of a leaf goes, and the leaf's loads move to the net above it, which then
+# reaches registers and loses the trunk rule. Its wire is drawn again in the next routing.
+proc remove_delay {net} {
+  set driver ""
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+  if {$driver eq "" || ![string match *_delay* [$driver getName]] && ![string match port_eco_* [$driver getName]]} { return "" }
+  set above [[$driver findITerm A] getNet]
+  if {$above eq "NULL" || [llength [$above getITerms]] != 2} { return "" }
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  foreach term [$driver getITerms] { if {[$term getNet] ne "NULL"} { $term disconnect } }
+  odb::dbInst_destroy $driver
+  foreach term $loads {
+    $term disconnect
+    $term connect $above
+  }
+  odb::dbNet_destroy $net
+  $above setNonDefaultRule NULL
+  lappend ::rewired [$above getName]
+  return $above
+}
+
+proc delay_port_leaves {plan} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set leaf 0
+  set removed 0
+  dict for {name entry} $plan {
+    lassign $entry pins count
+    incr leaf
+    set net $name
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $port_buffer -net $net -load_pins $pins -buffer_name port_eco_${leaf}_$index \
+        -net_name port_eco_${leaf}_$index
+      # A net that now drives the delay buffer alone is a trunk.
+      if {![llength [clock_sinks [$block findNet $net]]]} { assign_ndr -ndr clock_trunk -net $net }
+      set net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    }
+    set db_net [$block findNet $name]
+    for {set index 0} {$index < -$count} {incr index} {
+      set db_net [remove_delay $db_net]
+      if {$db_net eq ""} break
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# A delayed register's data and scan inputs from registers on other leaves lose hold by the delay.
+# Each such input below the hold margin at either corner takes a delay cell in front of it.
+proc pad_port_holds {plan} {
+  global eco_hold_margin port_hold_cell
+  set padded 0
+  dict for {name entry} $plan {
+    if {[lindex $entry 1] < 0} continue
+    foreach clock [lindex $entry 0] {
+      set register [get_cells -of_objects $clock]
+      foreach input [get_pins -quiet -of_objects $register -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] ni {D SCD}} continue
+        set slack [get_property $input slack_min]
+        if {$slack eq "INF" || $slack >= $eco_hold_margin} continue
+        insert_buffer -buffer_cell $port_hold_cell -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+          -buffer_name port_hold_$padded -net_name port_hold_$padded
+        puts [format "eco: %s hold %.3f ns, a delay cell in front" [get_full_name $input] $slack]
+        incr padded
+      }
+    }
+  }
+  return $padded
+}
 
 # ANTENNA DIODES
 # Each pin listed in the settings takes a diode beside it on its net.
@@ -177,13 +384,33 @@ if {min([dict get $before hold_fast], [dict get $before hold_slow]) < $eco_hold_
 }
 set touched [place_and_route [changed_since $masters]]
 
-# SECOND ROUND
-# The first round's buffers were timed without their wires, so limits, setup and hold are repaired
-# once more on a new extraction where they fall short. Extraction at the slow corner reads slews
-# above this one, so limits keep the flow's margins in both rounds.
+# PORT ROUND
+# The port register leaves are read on a new extraction, once the clock splits have their wires,
+# and the leaves still early take their delay buffers, which are routed before the last round.
 set middle [eco_figures $reports/eco_middle.spef]
 puts [format "eco: after the first round setup %.3f ns at slow, hold %.3f ns at fast and %.3f ns at slow" \
   [dict get $middle setup_slow] [dict get $middle hold_fast] [dict get $middle hold_slow]]
+lassign [port_plan] ports mean lowest highest
+puts [format "eco: after the first round port registers %.3f to %.3f ns around the mean %.3f ns at slow" $lowest $highest $mean]
+if {[dict size $ports]} {
+  set round [masters_now]
+  remove_fillers
+  set removed [delay_port_leaves $ports]
+  set buffers [tcl::mathop::+ 0 {*}[lmap {name entry} $ports { expr {max(0, [lindex $entry 1])} }]]
+  puts "eco: [dict size $ports] leaves of port registers moved, $buffers delay buffers added and $removed removed"
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  puts "eco: [pad_port_holds $ports] inputs of delayed registers padded for hold"
+  set touched [lsort -unique [concat $touched [place_and_route [changed_since $round]]]]
+  set middle [eco_figures $reports/eco_ports.spef]
+  puts [format "eco: after the port round setup %.3f ns at slow, hold %.3f ns at fast and %.3f ns at slow" \
+    [dict get $middle setup_slow] [dict get $middle hold_fast] [dict get $middle hold_slow]]
+}
+
+# LAST ROUND
+# The earlier rounds' buffers were timed without their wires, so limits, setup and hold are
+# repaired once more on a new extraction where they fall short. Extraction at the slow corner
+# reads slews above this one, so limits keep the flow's margins in every round.
 if {[dict get $middle setup_slow] < 0 || min([dict get $middle hold_fast], [dict get $middle hold_slow]) < $eco_hold_margin
     || [dict get $middle slew] > 0 || [dict get $middle capacitance] > 0} {
   set round [masters_now]
@@ -223,6 +450,7 @@ set changed [concat $added $resized]
 
 # AFTER
 set after [eco_figures $reports/eco_after.spef]
+lassign [port_plan] ports mean lowest highest
 set report [open $reports/eco.txt w]
 puts $report "ECO on the routed design, on sign-off's extraction, setup at slow, hold at fast and slow"
 puts $report [format "hold margin %.3f ns" $eco_hold_margin]
@@ -233,6 +461,7 @@ foreach key {setup_slow hold_fast hold_slow} {
 foreach key {slew capacitance} {
   puts $report [format "%-12s %10d %10d" ${key}_violations [dict get $before $key] [dict get $after $key]]
 }
+puts $report [format "port_registers_ns %.3f to %.3f around the mean %.3f at slow" $lowest $highest $mean]
 puts $report "cells_added [llength $added]"
 puts $report "cells_resized [llength $resized]"
 puts $report "cells_removed $removed"

@@ -48,6 +48,7 @@ set port_registers {u_front_end.input_* u_row_fifo.skid_* u_row_fifo.gs_* u_row_
 set port_lead_buffer sg13g2_buf_16
 set port_group 8                    ;# leaves under one lead buffer
 set port_clock_window 0.08
+set port_clock_offset 0.1           ;# ns ahead of the mean at placement, since routing delays the leaves
 set port_buffer sg13g2_buf_4
 set port_step 0.12                  ;# ns, about one such buffer at the slow corner
 set port_buffer_delay 0.2           ;# ns of a leaf buffer and its wire
@@ -59,6 +60,7 @@ set trunk_spacing 0.42
 # reaches Metal1 pins from Metal2.
 set signal_layers Metal2-Metal5
 set trunk_layers Metal4-Metal5      ;# clock nets that reach no register
+set spare_tie_layers Metal2-Metal3  ;# the spares' tie nets, which release 1.4 cuts in metal
 set pin_reach 3.78                  ;# um below Metal4 that counts as a way into a pin, one cell row
 # Metal2 carries most pin access and gives up the most capacity.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -74,7 +76,8 @@ set eco_setup_margin 0.1            ;# ns at slow, on the routed design
 # leaves out, and read 333.8 against 200 on this pin, where the tool read 180.8.
 set antenna_diode_pins {u_echo_buffers.g_set[1].g_echo[2].u_ram.u_macro/A_ADDR[3]}
 set eco_clock_slew 0.36             ;# ns at slow on sign-off's extraction, under the 0.4 ns bound
-set eco_port_early 0.08             ;# ns ahead of the mean arrival, under the 0.1 ns window
+set eco_port_early 0.08             ;# ns from the mean arrival at either corner, under the 0.1 ns window
+set port_hold_cell sg13g2_dlygate4sd3_1 ;# in front of a delayed port register's input short of hold
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT TOOL
