@@ -254,7 +254,8 @@ ci-proofs:
 	$(MAKE) --no-print-directory area150-proofs
 	$(MAKE) --no-print-directory area150-proofs-fails
 
-# The port tests on every release's copy, and on release 1.0's RTL with the mends taken out
+# The port tests on every release's copy, and on release 1.0's RTL with the mends taken out, and the
+# port window check on run r28's latencies
 .PHONY: ci-ports
 ci-ports:
 	$(MAKE) --no-print-directory port-tests
@@ -266,6 +267,7 @@ ci-ports:
 	$(MAKE) --no-print-directory port-tests PORT_RTL="$(AREA_RTL)" PORT_DIR=$(AREA_DIR)/ports
 	$(MAKE) --no-print-directory port-tests PORT_RTL="$(AREA150_RTL)" PORT_DIR=$(AREA150_DIR)/ports
 	$(MAKE) --no-print-directory port-tests-fails
+	$(MAKE) --no-print-directory port-window-fails
 
 # The cycle comparison and its failing copy share a folder, so CI runs them as one step.
 .PHONY: ci-cycles
@@ -357,6 +359,20 @@ port_window = mkdir -p $(4); \
     grep -q '^FAIL' $(4)/fault_$$fault.log || { echo "FAIL the window check stopped on $$fault without a verdict"; exit 1; }; \
     echo "window check fails on $$fault: $$(grep -m1 '^FAIL' $(4)/fault_$$fault.log)"; \
   done
+
+# The window check fails on the latencies that run r28 read on releases 1.3.1, 1.4.1 and 1.7.1,
+# with no register let outside the window.
+PORT_WINDOW_R28 := 1v3 1v4 1v7
+.PHONY: port-window-fails
+port-window-fails:
+	mkdir -p build/port_window_fails
+	for release in $(PORT_WINDOW_R28); do \
+	  if python3 scripts/port_window.py --window 0.1 --pending signoff/pending \
+	    slow=tests/port_window/r28_$${release}_slow.txt fast=tests/port_window/r28_$${release}_fast.txt \
+	    > build/port_window_fails/$$release.log; then echo "FAIL the window check passed on run r28's $$release"; exit 1; fi; \
+	  grep -q '^FAIL' build/port_window_fails/$$release.log || { echo "FAIL no verdict on run r28's $$release"; exit 1; }; \
+	  echo "window check fails on run r28's $$release: $$(grep -c '^FAIL' build/port_window_fails/$$release.log) misses, first $$(grep -m1 '^FAIL' build/port_window_fails/$$release.log)"; \
+	done
 
 # SIGNOFF_FLAGS takes --record or --release.
 signoff: synth gds final-timing

@@ -202,9 +202,9 @@ area150-port-clocks: area150-timing
 	$(call area150_port_clocks,$(FAST_CORNER),fast,$(FAST_LIBS),0.1,$(AREA150_FLOW)/checks/port_clocks_fast.txt) || status=1; \
 	exit $$status
 
-# The window on sign-off's extraction, held to the pending row
-AREA150_PORT_ROW := release_1v7_port_registers
-AREA150_PORT_ALLOW := slow:0.449:@signoff/port_window_1v7.txt fast:0.165:@signoff/port_window_1v7.txt
+# The window on sign-off's extraction: every port register within it at both corners
+AREA150_PORT_ROW :=
+AREA150_PORT_ALLOW :=
 .PHONY: area150-port-window
 area150-port-window: area150-timing
 	$(call port_window,$(AREA150_FINAL),$(AREA150_SDC_FUNC),$(AREA150_SIGNOFF_OUT)/parasitics,$(AREA150_DIR)/port_window,$(AREA150_PORT_ROW),$(AREA150_PORT_ALLOW))

@@ -172,9 +172,9 @@ s150-own-checks:
 	$(MAKE) --no-print-directory s150-port-window
 
 # PORT REGISTER WINDOW
-# On sign-off's extraction, held to the pending row
-S150_PORT_ROW := release_1v3_link_registers
-S150_PORT_ALLOW := slow:0.284:@signoff/port_window_1v3.txt
+# On sign-off's extraction: every port register within the window at both corners
+S150_PORT_ROW :=
+S150_PORT_ALLOW :=
 .PHONY: s150-port-window
 s150-port-window: s150-timing
 	$(call port_window,$(S150_FINAL),$(S150_SDC_FUNC),$(S150_SIGNOFF_OUT)/parasitics,$(S150_DIR)/port_window,$(S150_PORT_ROW),$(S150_PORT_ALLOW))

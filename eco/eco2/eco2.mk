@@ -248,7 +248,8 @@ eco2-own-checks:
 	$(MAKE) --no-print-directory eco2-port-window
 
 # PORT REGISTER WINDOW
-# On sign-off's extraction, held to the pending row, which release 1.4 shares with release 1.3
+# On sign-off's extraction, with release 1.3's settings: every port register within the window at both
+# corners
 .PHONY: eco2-port-window
 eco2-port-window: eco2-timing
 	$(call port_window,$(ECO2_FINAL),$(S150_SDC_FUNC),$(ECO2_SIGNOFF_OUT)/parasitics,$(ECO2_DIR)/port_window,$(S150_PORT_ROW),$(S150_PORT_ALLOW))
