@@ -719,7 +719,7 @@ Flat timing across a hierarchy has nothing to judge here, because the block is o
 RTL freeze and outlines
 -----------------------
 
-The RTL is frozen with 64 lanes (last RTL change in commit 3606a2e). The scan-mapped standard-cell area on the floorplan is 1,594,646 um² and the macro area 868,149 um², so 62 % utilization needs a core of 3.972 mm², which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 to 1.6 change it only through patches (``eco/eco1/``, ``lp/rtl.patch``, ``s150/rtl.patch``, ``eco/eco2/rtl.patch``, ``band256/rtl.patch``, ``area/rtl.patch``), applied to copies. Release 1.6's outline was fixed at its RTL freeze (commit c526808) as the largest 2:1 die under its 3.75 mm² ceiling: its scan-mapped netlist measures 1,322,297 um² on the floorplan, its spares and ties 7,403 um² and its macros 868,149 um², which fill the core of 5,621 sites by 350 rows to 61.57 % (VIRDEN-CTM plan, Release 1.6). Release 1.5's outline was fixed at its own RTL freeze (commit eac820b): its scan-mapped netlist measures 1,478,823 um² on the floorplan, its spares and ties about 7,900 um² and its macros 1,323,524 um², so 62 % needs a core of 4.533 mm², which the 2:1 outline of 3071.56 x 1535.78 um gives (VIRDEN-CTM plan, Release 1.5).
+The RTL is frozen with 64 lanes (last RTL change in commit 84256a8). The scan-mapped standard-cell area on the floorplan is 1,594,646 um² and the macro area 868,149 um², so 62 % utilization needs a core of 3.972 mm², which the 2:1 outline of 2882.56 x 1441.28 um (core 2842.08 x 1398.60 um) gives. A change to the RTL from here on needs a reason from a report, a review or a failing test, written in its commit. Releases 1.1 to 1.6 change it only through patches (``eco/eco1/``, ``lp/rtl.patch``, ``s150/rtl.patch``, ``eco/eco2/rtl.patch``, ``band256/rtl.patch``, ``area/rtl.patch``), applied to copies. Release 1.6's outline was fixed at its RTL freeze (commit c526808) as the largest 2:1 die under its 3.75 mm² ceiling: its scan-mapped netlist measures 1,322,297 um² on the floorplan, its spares and ties 7,403 um² and its macros 868,149 um², which fill the core of 5,621 sites by 350 rows to 61.57 % (VIRDEN-CTM plan, Release 1.6). Release 1.5's outline was fixed at its own RTL freeze (commit eac820b): its scan-mapped netlist measures 1,478,823 um² on the floorplan, its spares and ties about 7,900 um² and its macros 1,323,524 um², so 62 % needs a core of 4.533 mm², which the 2:1 outline of 3071.56 x 1535.78 um gives (VIRDEN-CTM plan, Release 1.5).
 
 
 Release 1.6 area
