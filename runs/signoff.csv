@@ -17,20 +17,20 @@ virden_ctm,timed_endpoints,50565
 virden_ctm,wire_length_um,5.69792e+06
 virden_ctm_150,bench_beam_cycles,768
 virden_ctm_150,bench_event_latency_cycles,5
-virden_ctm_150,cell_area_um2,1.6722e+06
+virden_ctm_150,cell_area_um2,1.68156e+06
 virden_ctm_150,core_area_um2,3.97493e+06
 virden_ctm_150,die_area_um2,4.15458e+06
 virden_ctm_150,excepted_endpoints,5067
 virden_ctm_150,exceptions,14
-virden_ctm_150,hold_slack_ns,0.076032
+virden_ctm_150,hold_slack_ns,0.065824
 virden_ctm_150,max_delays_ns,6.666
 virden_ctm_150,multicycles,3
 virden_ctm_150,period_ns,6.666
-virden_ctm_150,power_mw,104.776
-virden_ctm_150,setup_slack_ns,0.020189
+virden_ctm_150,power_mw,105.173
+virden_ctm_150,setup_slack_ns,0.109224
 virden_ctm_150,synth_cells,86919
 virden_ctm_150,timed_endpoints,50783
-virden_ctm_150,wire_length_um,5.22402e+06
+virden_ctm_150,wire_length_um,5.23393e+06
 virden_ctm_area,bench_beam_cycles,768
 virden_ctm_area,bench_event_latency_cycles,5
 virden_ctm_area,cell_area_um2,1.45874e+06
@@ -49,20 +49,20 @@ virden_ctm_area,timed_endpoints,45855
 virden_ctm_area,wire_length_um,4.53799e+06
 virden_ctm_area150,bench_beam_cycles,768
 virden_ctm_area150,bench_event_latency_cycles,5
-virden_ctm_area150,cell_area_um2,1.50455e+06
+virden_ctm_area150,cell_area_um2,1.50467e+06
 virden_ctm_area150,core_area_um2,3.56956e+06
 virden_ctm_area150,die_area_um2,3.74942e+06
 virden_ctm_area150,excepted_endpoints,5067
 virden_ctm_area150,exceptions,14
-virden_ctm_area150,hold_slack_ns,0.075626
+virden_ctm_area150,hold_slack_ns,0.078085
 virden_ctm_area150,max_delays_ns,6.666
 virden_ctm_area150,multicycles,3
 virden_ctm_area150,period_ns,6.666
-virden_ctm_area150,power_mw,81.3556
-virden_ctm_area150,setup_slack_ns,0.159377
+virden_ctm_area150,power_mw,81.3968
+virden_ctm_area150,setup_slack_ns,0.155244
 virden_ctm_area150,synth_cells,86633
 virden_ctm_area150,timed_endpoints,45855
-virden_ctm_area150,wire_length_um,4.75187e+06
+virden_ctm_area150,wire_length_um,4.75208e+06
 virden_ctm_band256,bench_beam_cycles,768
 virden_ctm_band256,bench_event_latency_cycles,5
 virden_ctm_band256,cell_area_um2,1.66271e+06
@@ -97,20 +97,20 @@ virden_ctm_eco1,timed_endpoints,50565
 virden_ctm_eco1,wire_length_um,5.72322e+06
 virden_ctm_eco2,bench_beam_cycles,768
 virden_ctm_eco2,bench_event_latency_cycles,5
-virden_ctm_eco2,cell_area_um2,1.6722e+06
+virden_ctm_eco2,cell_area_um2,1.68156e+06
 virden_ctm_eco2,core_area_um2,3.97493e+06
 virden_ctm_eco2,die_area_um2,4.15458e+06
 virden_ctm_eco2,excepted_endpoints,5067
 virden_ctm_eco2,exceptions,14
-virden_ctm_eco2,hold_slack_ns,0.076099
+virden_ctm_eco2,hold_slack_ns,0.065824
 virden_ctm_eco2,max_delays_ns,6.666
 virden_ctm_eco2,multicycles,3
 virden_ctm_eco2,period_ns,6.666
-virden_ctm_eco2,power_mw,104.781
-virden_ctm_eco2,setup_slack_ns,0.020242
+virden_ctm_eco2,power_mw,105.178
+virden_ctm_eco2,setup_slack_ns,0.109266
 virden_ctm_eco2,synth_cells,87061
 virden_ctm_eco2,timed_endpoints,50783
-virden_ctm_eco2,wire_length_um,5.22925e+06
+virden_ctm_eco2,wire_length_um,5.23914e+06
 virden_ctm_lp,bench_beam_cycles,768
 virden_ctm_lp,bench_event_latency_cycles,5
 virden_ctm_lp,cell_area_um2,1.65985e+06
