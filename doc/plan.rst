@@ -354,16 +354,16 @@ The figures of the plan at 150 MHz leave the SRAM reads 0.26 to 0.41 ns for wire
 
 - SRAM reads. Each SRAM clock pin leads its read capture flip-flops by about 0.5 ns at the slow corner, built into the tree: the clock stage moves the pin up its branch to the buffer net that arrives early enough and drives it through an sg13g2_buf_8 beside the pin, then adds sg13g2_buf_4 delays if the lead is too large. The walk passes buffers only, so that no SRAM changes its clock gate. The SRAM inputs pay the lead and keep over 2.3 ns.
 - Lane accumulate. The lane keeps its two stages. ``sum_first`` selects at the end between the terms' sum and the running sum, so it is off the carry path. Synthesis builds each sum as a carry-save tree with a parallel-prefix carry network where the clock asks for it, so its script gives the accumulators a margin of 0.4 ns and the whole design a late derate 5 % above sign-off's.
-- ``gs_ready``. The next state of the skid and output registers is computed for both values of ``gs_ready`` from registered state, and ``gs_ready`` selects between them last. Synthesis budgets the port 0.7 ns later than sign-off, for its buffer tree and the clock tree's variation, which the port budget takes in full. The clock stage holds these registers, the ``bf_*`` input registers and the event outputs to the mean arrival: late leaves move up their branch, eight at most under a new sg13g2_buf_16, and early ones take sg13g2_buf_4 delays. Routing moves them again, so the ECO stage delays the leaves that it left early. The aim is 0.1 ns, and the final layout has the link's registers within 0.111 ns at slow.
+- ``gs_ready``. The next state of the skid and output registers is computed for both values of ``gs_ready`` from registered state, and ``gs_ready`` selects between them last. Synthesis budgets the port 0.7 ns later than sign-off, for its buffer tree and the clock tree's variation, which the port budget takes in full. The clock stage holds these registers, the ``bf_*`` input registers and the event outputs to the mean arrival: late leaves move up their branch, eight at most under a new sg13g2_buf_16, and early ones take sg13g2_buf_4 delays. The port budgets count from the mean of each register's latency midway between its early and late arrival, which lies about 0.16 ns below the mean of late arrivals at slow, so the clock stage compares late arrivals with the mean of late arrivals and aims 0.1 ns early on placement estimates, since routing delays the leaves. The ECO stage then moves every leaf that routing left more than 0.08 ns from the mean either way. The aim is 0.1 ns at slow and at fast, and the final layout has every port register within -0.053 to +0.078 ns of the mean at slow and -0.019 to +0.086 ns at fast (run r29).
 - Gate event. The five registers stay. Both hops keep over 3 ns as placed, so the path is unchanged.
 - Recovery. Setup repair runs only where a path fails after the changes. The power recovery margin stays at 0.9 ns, because the loss from the tree's estimates to sign-off does not shrink with the period: 0.51 ns in release 1.2 and 0.47 ns in release 1.3 (+0.524 ns on estimates after the tree, +0.057 ns at sign-off), which 0.9 ns covers with room for the hold padding that routing adds.
 
 The ECO stage of release 1.3 (s150/flow/eco.tcl) adds to release 1.0's on sign-off's extraction:
 
-- A clock net whose far pins read above 0.36 ns at slow is split under a second buffer of its driver's size.
-- A leaf of the port registers that routing left more than 0.08 ns ahead of the mean arrival takes an sg13g2_buf_4 delay, and the leaf net above it takes the trunk rule.
-- Any trunk that the ECO routed below Metal4 is routed again from Metal4 up.
-- A second round repairs limits, setup and hold again on a new extraction where the first round's buffers, timed without their wires, left a figure short. Both rounds repair limits with the flow's margins.
+- A clock net whose far pins read above 0.36 ns at slow is split: its driver becomes the largest tree buffer, and the loads beyond the median distance from it take another at their centre.
+- The port register leaves are read on the extraction after the first round, once the splits have their wires, each register's latency midway between early and late as the port budgets read it, at slow and at fast. A leaf with a register more than 0.08 ns from the mean at either corner takes the number of sg13g2_buf_4 delays that brings it nearest the mean at both, or loses delay buffers that the clock stage put ahead of it. A net left driving a delay alone takes the trunk rule. A data or scan input of a delayed register that then falls under the hold margin takes an sg13g2_dlygate4sd3_1.
+- Any trunk that the ECO routed below Metal4 is routed again from Metal4 up, a spare tie net that the router took above Metal3 is routed again on Metal2 and Metal3 guides, so that release 1.4's change can cut it in metal, and a route left with violations has the signal nets near each one routed again, in windows up to 16 um.
+- A last round repairs limits, setup and hold again on a new extraction where the earlier rounds' buffers, timed without their wires, left a figure short. Every round repairs limits with the flow's margins.
 
 Release 1.5
 -----------
@@ -623,7 +623,7 @@ Clocking
 
 - SRAM clock lead. Release 1.3's lead buffers hang each SRAM's clock pin 0.5 ns ahead of its read captures at slow on placement estimates, and 12 of 12 clock pins move up their branch.
 - Operand clock lead. The pair's template leaf, through its clock gate, and both lanes' search samples are hung 0.5 ns ahead of the pair's product registers, a leaf net at a time, through ``sg13g2_buf_4`` lead buffers, and delay buffers trim any that end early. A lead buffer hangs only on a net that a tree buffer drives. Tree buffers left without loads are then removed, branch by branch.
-- Port registers. The west input registers, the link's skid and output registers and the event outputs are held to the mean clk arrival as in release 1.3, compared by their late arrivals against the mean of late arrivals. The tree stage holds them within 0.08 ns on placement estimates, and the ECO stage delays any leaf that routing left over 0.08 ns early. scripts/port_clocks.tcl reads every port register's latency against the constraints' own mean at slow and fast.
+- Port registers. The west input registers, the link's skid and output registers and the event outputs are held to the mean clk arrival as in release 1.3, compared by their late arrivals against the mean of late arrivals. The tree stage holds them within 0.08 ns on placement estimates, and the ECO stage moves them on routed wires as in release 1.3. scripts/port_clocks.tcl reads every port register's latency against the constraints' own mean at slow and fast, and the final layout has every port register within -0.056 to +0.075 ns of the mean at slow and -0.041 to +0.046 ns at fast (run r29).
 - Reset trees. Release 1.6's reset nets were buffered by repair in placement order, 27 buffers in a row from the synchronizer to the far lanes, about -0.08 ns of recovery at 6.666 ns. Each synchronized reset is now rebuilt at placement: the synchronizer's cells move to the centre of the reset's loads, and a tree of ``sg13g2_buf_8`` clusters with ``sg13g2_buf_4`` leaves, at most eight loads each, is built by splitting the loads by place. The tree is kept out of setup repair and power recovery. The synchronizer keeps its two stages, so the domain leaves reset at edge R + 2.
 - Hold. Repair keeps the ``gs_ready`` cone out of hold padding at the tree and ECO stages, because padding there took 0.53 ns of its setup at slow in one layout while sign-off gave it +0.4 ns of hold at fast. The global route stage still pads it. The cause was found later (run r27) and is a change of the next release.
 

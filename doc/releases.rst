@@ -6,7 +6,7 @@ VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspec
 Releases
 --------
 
-The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with two faults of the RTL mended: a FLUSH now waits for a beam whose ``bf_first`` was sampled one to three clk cycles before the edge that takes the write, and a read waiting among back-to-back writes is taken before the next write (VIRDEN-CTM integration notes, Choosing a release). Each was laid out again from its repaired RTL with its own flow and signed off again (run r28). They read the IDs of the releases that they repair.
+The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with two faults of the RTL mended: a FLUSH now waits for a beam whose ``bf_first`` was sampled one to three clk cycles before the edge that takes the write, and a read waiting among back-to-back writes is taken before the next write (VIRDEN-CTM integration notes, Choosing a release). Each was laid out again from its repaired RTL with its own flow and signed off again (run r28), releases 1.3.1, 1.4.1 and 1.7.1 a second time with their port registers held to the plan's window (run r29), and all eight were signed off from one fresh clone (run r30). They read the IDs of the releases that they repair.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ The releases in service are 1.0.1 to 1.7.1. Each is the release of the same firs
      - 150 MHz grade of release 1.6 (clk 6.666 ns, pclk 13.332 ns): release 1.6's RTL, function, testbench and ID (0x5643_0340) in release 1.6's die and pins, with release 1.3's 150 MHz synthesis settings, SRAM clock lead and port register leaves, an earlier clock on the lanes' operand registers and reset trees rebuilt by place
      - ``make signoff-area150``
 
-All eight repaired releases are signed off at the derated slow corner and at the fast corner in both modes (run r28). Each sign-off ran with ``SIGNOFF_FLAGS=--record`` in the working copy, one at a time, and ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, with every one of the project's own scripts passing on its layout, releases 1.3.1, 1.4.1 and 1.7.1 with their port register rows in signoff/pending, and every hand-off view read back. The eight took 9,387 s. The tags v1.0.1 to v1.7.1 are on commit 637272b, where each release's layout targets, run once more, keep the final DEF of its sign-off byte for byte.
+All eight repaired releases are signed off at the derated slow corner and at the fast corner in both modes (run r30). A fresh clone of commit d6a1b39, with an empty build folder and an empty HOME, ran ``make signoff``, ``make signoff-eco1``, ``make signoff-lp``, ``make signoff-150``, ``make signoff-eco2``, ``make signoff-band256``, ``make signoff-area`` and ``make signoff-area150 SIGNOFF_FLAGS=--release`` one after the other, and each ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, with every one of the project's own scripts passing on its layout and every hand-off view read back. Each final DEF equals that of the release's recorded sign-off byte for byte: releases 1.3.1, 1.4.1 and 1.7.1 were recorded in run r29 and the others in run r28. The eight took 9,614 s. The tags v1.0.1 to v1.7.1 are on commit d6a1b39.
 
 Releases 1.0 to 1.7 as first built carry both faults and are withdrawn. Their tags and commits are v1.0 (b612f1d), v1.1 (127fd06), v1.2 (78c41b2), v1.3 (0e56e56), v1.4 (acc9801), v1.5 (98d4d2f), v1.6 (1d98b21) and v1.7 (ed39e01), and their results are kept under Releases 1.0 to 1.7 as first built.
 
@@ -67,12 +67,12 @@ Sources
 Layouts
 -------
 
-The README shows the routed block of release 1.7.1 (run r28, runs/pictures/r28_routed_wires_small.png), which has release 1.6's arrangement, with its signal and clock wires and without the power grid. The echo memories are in the west corners, the four 512x64 grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the west half and the middle band. Release 1.6.1 is the same arrangement at 130 MHz, and release 1.5.1 has it with 1024x64 banks in a larger outline. Releases 1.0.1 to 1.3.1 share a smaller outline with the same pins and macro places, and release 1.4.1 is release 1.3.1's layout with 31 spare gates wired in. The pictures of the first builds are runs/pictures/r06, r11, r14, r16, r19, r22 and r25_routed_wires.png.
+The README shows the routed block of release 1.7.1 (run r29, runs/pictures/r29_routed_wires_small.png), which has release 1.6's arrangement, with its signal and clock wires and without the power grid. The echo memories are in the west corners, the four 512x64 grid banks along the east part of the north and south edges, the row FIFO at the east edge, and the lane array fills the west half and the middle band. Release 1.6.1 is the same arrangement at 130 MHz, and release 1.5.1 has it with 1024x64 banks in a larger outline. Releases 1.0.1 to 1.3.1 share a smaller outline with the same pins and macro places, and release 1.4.1 is release 1.3.1's layout with 31 spare gates wired in. The pictures of the first builds are runs/pictures/r06, r11, r14, r16, r19, r22 and r25_routed_wires.png.
 
 Targets and results
 -------------------
 
-Each column is the recorded sign-off of a repaired release in run r28. The requirements per release are those under Releases 1.0 to 1.7 as first built, which also give the ECO bounds and each figure's notes for the first builds. Releases 1.2.1 and 1.3.1 keep release 1.0's die, which their netlists fill to 59.2 and 59.6 % on the floorplan, and every other target is met.
+Each column is a release's sign-off in run r30, which gave the figures of its recorded sign-off (run r29 for releases 1.3.1, 1.4.1 and 1.7.1, run r28 for the others). The requirements per release are those under Releases 1.0 to 1.7 as first built, which also give the ECO bounds and each figure's notes for the first builds. Releases 1.2.1 and 1.3.1 keep release 1.0's die, which their netlists fill to 59.2 and 59.6 % on the floorplan, and every other target is met.
 
 .. list-table::
    :header-rows: 1
@@ -103,18 +103,18 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - +0.727
      - +0.724
      - +0.369
-     - +0.020
-     - +0.020
+     - +0.109
+     - +0.109
      - +0.279
      - +0.616
-     - +0.159
+     - +0.155
    * - Setup, shift, slow (ns)
      - >= 0
      - +1.033
      - +1.033
      - +1.653
-     - +0.548
-     - +0.548
+     - +0.899
+     - +0.899
      - +1.522
      - +1.502
      - +1.732
@@ -123,18 +123,18 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - +0.089
      - +0.089
      - +0.076
-     - +0.076
-     - +0.076
+     - +0.066
+     - +0.066
      - +0.102
      - +0.078
-     - +0.076
+     - +0.078
    * - Hold, slow (ns)
      - >= 0
      - +0.210
      - +0.212
      - +0.219
-     - +0.299
-     - +0.299
+     - +0.144
+     - +0.144
      - +0.288
      - +0.214
      - +0.246
@@ -163,11 +163,11 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - 112,298
      - 112,452
      - 102,666
-     - 104,708
-     - 104,708
+     - 105,490
+     - 105,490
      - 103,296
      - 98,454
-     - 102,909
+     - 102,919
    * - SRAM macros
      - 12
      - 12
@@ -213,8 +213,8 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - 0.747
      - 0.747
      - 0.772
-     - 0.711
-     - 0.711
+     - 0.716
+     - 0.716
      - 0.658
      - 0.720
      - 0.685
@@ -223,8 +223,8 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - 0.333
      - 0.333
      - 0.371
-     - 0.377
-     - 0.377
+     - 0.372
+     - 0.372
      - 0.357
      - 0.324
      - 0.338
@@ -233,8 +233,8 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - 0.118
      - 0.118
      - 0.124
-     - 0.134
-     - 0.134
+     - 0.220
+     - 0.220
      - 0.178
      - 0.115
      - 0.115
@@ -293,8 +293,8 @@ Each column is the recorded sign-off of a repaired release in run r28. The requi
      - 117.8
      - 117.9
      - 90.6
-     - 104.8
-     - 104.8
+     - 105.2
+     - 105.2
      - 90.9
      - 69.2
      - 81.4
@@ -825,16 +825,16 @@ Slacks are at slow on placement estimates with the clock tree and no setup repai
 Open items
 ----------
 
-These stand for releases 1.0.1 to 1.7.1 (run r28). ``signoff/pending`` holds two rows of the project's own, which sign-off does not judge, and the port register window check of releases 1.3.1, 1.4.1 and 1.7.1 holds each to its row (``make s150-port-window``, ``eco2-port-window``, ``area150-port-window``).
+These stand for releases 1.0.1 to 1.7.1 (run r30). ``signoff/pending`` holds no row, and the port register window check of releases 1.3.1, 1.4.1 and 1.7.1 finds every port register of both clocks within 0.1 ns of the mean arrival at slow and at fast (``make s150-port-window``, ``eco2-port-window``, ``area150-port-window``).
 
-- Releases 1.3.1 and 1.4.1: 191 of the 258 clk port registers, the row FIFO's skid and link registers, the event outputs and west input registers, lie -0.101 to -0.284 ns from the mean clk arrival at slow on sign-off's extraction, against the plan's 0.1 ns, and every port register lies within 0.095 ns at fast (signoff/port_window_1v3.txt). The block's port timing is signed off on these arrivals, and sign-off's own port skew bound of 0.5 ns holds, but a chip budget that takes the plan's window for these ports at slow is 0.184 ns short.
-- Release 1.7.1: ``input_valid`` and ``word_taken`` lie 0.449 and 0.434 ns early at slow and up to 0.165 ns early at fast (signoff/port_window_1v7.txt). The other 290 port registers lie within 0.1 ns at both corners.
 - Sign-off's mutant draw on releases 1.2.1 and later keeps one survivor in the repaired FLUSH count, ``flush_request`` stuck at 0 where the counted starts are marked, since the locked testbench has no FLUSH that close to a ``bf_first``. The project's FLUSH port test fails on it (``make port-tests-fails``), but sign-off does not run that bench, so the survivor stays in sign-off's count (VIRDEN-CTM verification, Port tests).
 - Release 1.3.1 carries an antenna diode beside one SRAM address pin, listed in ``s150/flow/settings.tcl``, because sign-off's antenna check counts Metal2 on that net that the layout tool's check leaves out. The other releases pass sign-off's check without one, and no other net was compared between the two checks.
-- Releases 1.3.1 and 1.4.1 meet setup by +0.020 ns at slow, on a grid update path, with the ECO stage repairing setup to 0.1 ns on the flow's extraction, which reads about 0.05 ns above sign-off's.
+- The plan holds port registers to the window in releases 1.3 and 1.7 alone, and the other releases' flows do not. Their clk port registers lie from -0.092 to +0.194 ns of the mean arrival at slow and from -0.042 to +0.130 ns at fast: release 1.2.1's all late, +0.052 to +0.194 ns at slow, and release 1.6.1's up to +0.111 ns at slow and +0.130 ns at fast (VIRDEN-CTM integration notes). Their port timing is signed off on these arrivals. The shared ECO stage of these releases splits slow clock nets as release 1.3's does, and reads no port register after it.
+- Release 1.3.1's ECO stage leaves one spare tie net of 102 clusters (cluster 74) wired above Metal3, which release 1.4's metal change could not cut; its plan does not use that cluster.
+- Release 1.3.1's static drop at the workload is 0.220 % on VDD, against 0.134 % on the layout of run r28, at ``clkbuf_leaf_96_clk`` by the east edge (2853.6, 963.4 um). It is under 2 %, and its cause was not studied.
 - The port budgets of the global route and ECO stages, and the slow corner's derate on the fast corner, are as recorded under the first builds and in the plan (VIRDEN-CTM plan, Next release, run r27). The corner budgets trial was not repeated on the repaired sources.
 - Power comes from zero-delay activity, so glitch power is left out, and delay-annotated power was not run.
-- Not run on the repaired releases: the kit's extra DRC and density rules, the kit's LVS of the hand-off netlists, seeded mutant draws, a release run from a fresh clone, and the measurements of the integration notes' release sections (clock arrivals and supply per release), which give the first builds' figures.
+- Not run on the repaired releases: the kit's extra DRC and density rules, the kit's LVS of the hand-off netlists and seeded mutant draws.
 - Mutant survivor 97 of releases 1.6.1 and 1.7.1 (``sum_valid`` stuck at 1) is still a miss of the locked testbench, refuted only by the lane pair proof (VIRDEN-CTM verification, Release 1.6).
 
 Open items of the first builds
@@ -900,8 +900,8 @@ The project needs these installed tools: ``signoff`` (the project's sign-off com
      - release 1.7: builds its copy from release 1.6's, synthesizes it with release 1.3's 150 MHz settings and lays it out to GDS in release 1.6's outline against ``area150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the floorplan check, the spare check, the path classes and the port register window on its layout, ``make handoff-area150`` (views, LEF size and pins against release 1.6's, and against release 1.0's edges, layers and order) and its power split with the idle run
    * - ``make port-tests``, ``make port-tests-fails``, ``make ci-ports``
      - the FLUSH race and AXI order benches at the ports on release 1.0's RTL (``PORT_RTL`` and ``PORT_DIR`` give another copy), the same on release 1.0's RTL with the mends taken out and with the surviving start mutant, where each must fail on its own error, and both benches on all eight copies. Every release's own scripts run them on its copy
-   * - ``make s150-port-window``, ``make eco2-port-window``, ``make area150-port-window``
-     - the port registers' clock latencies at slow and fast on sign-off's extraction, held to the 0.1 ns window and to the release's pending row, and the judge run on three planted faults, where it must fail
+   * - ``make s150-port-window``, ``make eco2-port-window``, ``make area150-port-window``, ``make port-window-fails``
+     - the port registers' clock latencies at slow and fast on sign-off's extraction, held to the 0.1 ns window with no register let outside, and the judge run on a planted fault, where it must fail; the judge failing on the latencies of run r28 (``tests/port_window/``)
    * - ``make area150-trial``, ``make area150-trial-power``
      - release 1.7's trial: every lever's variant placed with its tree and no setup repair, its floorplan check, area split and placed path classes, tabulated in ``build/area150_trial/table.txt``; the base variant's workload power
    * - ``make area150-proofs``, ``make area150-proofs-fails``, ``make area150-cycles``, ``make area150-cycles-fails``
@@ -993,8 +993,10 @@ Repository
      - the cycle-for-cycle comparison of two releases' RTL at every port
    * - ``tests/ports/``
      - the FLUSH race and AXI order benches at the ports, their make include, the patch that takes the mends out and the start mutant
+   * - ``tests/port_window/``
+     - the port register latencies that run r28 read on releases 1.3.1, 1.4.1 and 1.7.1, on which the window check must fail
    * - ``signoff/``
-     - sign-off configurations of the eight releases, locked limits, pending items and the port registers that the pending rows name
+     - sign-off configurations of the eight releases, locked limits and the pending list, which holds no row
    * - ``doc/``
      - plan, interface, integration notes, release record, review table, test plan
    * - ``runs/``
