@@ -378,6 +378,7 @@ port-window-fails:
 signoff: synth gds final-timing
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

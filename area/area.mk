@@ -202,6 +202,7 @@ area-spares: area-layout
 # SIGN-OFF
 # The whole run on release 1.6's layout, then the own scripts in folders of their own, the floorplan
 # check, the spare check, the hand-off, and the workload power split with the idle run beside it.
+# The hand-off builds release 1.0's layout and LEF for its pin comparison.
 .PHONY: signoff-area area-own-checks handoff-area area-lef-pins area-power
 signoff-area: area-gds area-timing area-equivalence
 	signoff run $(AREA_CONFIG) --out $(AREA_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)

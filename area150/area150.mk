@@ -255,6 +255,8 @@ area150-spares: area150-layout
 # SIGN-OFF
 # The whole run on release 1.7's layout, then the own scripts in folders of their own, the floorplan
 # check, the spare check, the hand-off, and the workload power split with the idle run beside it.
+# The hand-off builds release 1.6's layout and views, and with them release 1.0's, for its LEF
+# comparison.
 .PHONY: signoff-area150 area150-own-checks handoff-area150 area150-lef-pins area150-power
 signoff-area150: area150-gds area150-timing area150-equivalence
 	signoff run $(AREA150_CONFIG) --out $(AREA150_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)

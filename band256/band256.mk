@@ -200,6 +200,7 @@ band256-spares: band256-layout
 # SIGN-OFF
 # The whole run on release 1.5's layout, then the own scripts in folders of their own, the floorplan
 # check, the spare check, the hand-off, and the workload power split with the idle run beside it.
+# The hand-off builds release 1.0's layout and LEF for its pin comparison.
 .PHONY: signoff-band256 band256-own-checks handoff-band256 band256-lef-pins band256-lef-pins-fails band256-power
 signoff-band256: band256-gds band256-timing band256-equivalence
 	signoff run $(BAND_CONFIG) --out $(BAND_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)

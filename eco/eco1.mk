@@ -139,8 +139,9 @@ eco1-check-route: $(ECO1_FLOW)/reports/final_timing.txt
 	tclsh flow/check_route.tcl $(TOP)_eco1 $(ECO1_FLOW)/reports/route_summary.txt $< signoff/pending
 
 # SIGN-OFF
-# Release 1.0 is rebuilt first, because the ECO starts from its final database. The own scripts
-# then judge the ECO's layout and patched RTL, in folders of their own.
+# Release 1.0 is rebuilt first, because the ECO starts from its final database, [frozen] reads its
+# final layout and the scan check reads its chains. The own scripts then judge the ECO's layout
+# and patched RTL, in folders of their own.
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 .PHONY: signoff-eco1 eco1-own-checks handoff-eco1
 

@@ -109,9 +109,10 @@ lp-mutants: lp-source
 	signoff run signoff/$(TOP)_lp.toml --only coverage,mutants --out build/signoff/lp_mutants -j $(CHECK_JOBS)
 
 # SIGN-OFF
-# Releases 1.0 and 1.1 are built first from the same checkout, since [frozen] reads release 1.0's
-# final layout. The own scripts then judge release 1.2's layout and RTL in folders of their own.
-signoff-lp: lp-gds lp-timing lp-equivalence
+# Release 1.0's final layout is built first, since [frozen] reads it, and the hand-off builds
+# release 1.0's LEF for its pin comparison. The own scripts judge release 1.2's layout and RTL in
+# folders of their own.
+signoff-lp: $(FINAL).def lp-gds lp-timing lp-equivalence
 	signoff run signoff/$(TOP)_lp.toml --out $(LP_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory lp-own-checks
 	$(MAKE) --no-print-directory handoff-lp

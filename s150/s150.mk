@@ -157,9 +157,10 @@ s150-spares: s150-layout
 	python3 scripts/check_spares.py $(S150_FINAL).def $(S150_FLOW)/reports/spares.txt --lef $(CELL_LEF) --minimum $(LP_SPARES_MINIMUM)
 
 # SIGN-OFF
-# Releases 1.0 to 1.2 are built from the same checkout first, since [frozen] reads release 1.0's
-# final layout. The own scripts then judge release 1.3's layout and RTL in folders of their own.
-signoff-150: s150-gds s150-timing s150-equivalence
+# Release 1.0's final layout is built first, since [frozen] reads it, and the hand-off builds
+# release 1.0's LEF for its pin comparison. The own scripts judge release 1.3's layout and RTL in
+# folders of their own.
+signoff-150: $(FINAL).def s150-gds s150-timing s150-equivalence
 	signoff run signoff/$(TOP)_150.toml --out $(S150_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory s150-own-checks
 	$(MAKE) --no-print-directory handoff-150

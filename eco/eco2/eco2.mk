@@ -230,9 +230,10 @@ $(ECO2_FLOW)/checks/equivalence.txt: $(ECO2_NETLIST) $(call sum,$(ECO2_FINAL).v 
 	mv $@.part $@
 
 # SIGN-OFF
-# Release 1.3 is built from the same checkout first, since the ECO starts from its final layout.
-# The own scripts then judge release 1.4's layout, with release 1.3's trunk record, which the ECO
-# must leave as it was.
+# Release 1.3 is built from the same checkout first, since the ECO starts from its final layout,
+# [frozen] and the GDS comparison read it, and the own scripts read its chains and spare list. The
+# own scripts then judge release 1.4's layout, with release 1.3's trunk record, which the ECO must
+# leave as it was. The hand-off builds release 1.0's LEF for its pin comparison.
 .PHONY: signoff-eco2 eco2-own-checks handoff-eco2 eco2-lef-pins
 signoff-eco2: s150-layout s150-gds s150-timing eco2-layout eco2-timing eco2-gds eco2-equivalence eco2-xor eco2-report
 	signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
