@@ -6,7 +6,7 @@ VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspec
 Releases
 --------
 
-The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with two faults of the RTL mended: a FLUSH now waits for a beam whose ``bf_first`` was sampled one to three clk cycles before the edge that takes the write, and a read waiting among back-to-back writes is taken before the next write (VIRDEN-CTM integration notes, Choosing a release). Each was laid out again from its repaired RTL with its own flow and signed off again (run r28), releases 1.3.1, 1.4.1 and 1.7.1 a second time with their port registers held to the plan's window (run r29), and all eight were signed off from one fresh clone (run r30). They read the IDs of the releases that they repair.
+The releases in service are 1.0.1 to 1.7.1. Each is the release of the same first two numbers with two faults of the RTL mended: a FLUSH now waits for a beam whose ``bf_first`` was sampled one to three clk cycles before the edge that takes the write, and a read waiting among back-to-back writes is taken before the next write (VIRDEN-CTM integration notes, Choosing a release). Each was laid out again from its repaired RTL with its own flow and signed off again (run r28), releases 1.3.1, 1.4.1 and 1.7.1 a second time with their port registers held to the plan's window (run r29), and each was signed off by its make target alone in a fresh clone of commit 0dfe5ab (run r31). They read the IDs of the releases that they repair.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,7 @@ The releases in service are 1.0.1 to 1.7.1. Each is the release of the same firs
      - 150 MHz grade of release 1.6 (clk 6.666 ns, pclk 13.332 ns): release 1.6's RTL, function, testbench and ID (0x5643_0340) in release 1.6's die and pins, with release 1.3's 150 MHz synthesis settings, SRAM clock lead and port register leaves, an earlier clock on the lanes' operand registers and reset trees rebuilt by place
      - ``make signoff-area150``
 
-All eight repaired releases are signed off at the derated slow corner and at the fast corner in both modes (run r30). A fresh clone of commit d6a1b39, with an empty build folder and an empty HOME, ran ``make signoff``, ``make signoff-eco1``, ``make signoff-lp``, ``make signoff-150``, ``make signoff-eco2``, ``make signoff-band256``, ``make signoff-area`` and ``make signoff-area150 SIGNOFF_FLAGS=--release`` one after the other, and each ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, with every one of the project's own scripts passing on its layout and every hand-off view read back. Each final DEF equals that of the release's recorded sign-off byte for byte: releases 1.3.1, 1.4.1 and 1.7.1 were recorded in run r29 and the others in run r28. The eight took 9,614 s. The tags v1.0.1 to v1.7.1 are on commit d6a1b39.
+All eight repaired releases are signed off at the derated slow corner and at the fast corner in both modes (run r31). Each of ``make signoff``, ``make signoff-eco1``, ``make signoff-lp``, ``make signoff-150``, ``make signoff-eco2``, ``make signoff-band256``, ``make signoff-area`` and ``make signoff-area150 SIGNOFF_FLAGS=--release`` ran alone in its own fresh clone of commit 0dfe5ab, with an empty build folder and an empty HOME, and built every other release's layout that it reads. Each ended SIGNOFF PASS for ``virden_ctm``, ``virden_ctm_eco1``, ``virden_ctm_lp``, ``virden_ctm_150``, ``virden_ctm_eco2``, ``virden_ctm_band256``, ``virden_ctm_area`` and ``virden_ctm_area150``, with every one of the project's own scripts passing on its layout and every hand-off view read back. Each final DEF equals that of the release's recorded sign-off byte for byte: releases 1.3.1, 1.4.1 and 1.7.1 were recorded in run r29 and the others in run r28. The eight took 10,563 s, one after the other. The tags v1.0.1 to v1.7.1 are on commit 0dfe5ab.
 
 Releases 1.0 to 1.7 as first built carry both faults and are withdrawn. Their tags and commits are v1.0 (b612f1d), v1.1 (127fd06), v1.2 (78c41b2), v1.3 (0e56e56), v1.4 (acc9801), v1.5 (98d4d2f), v1.6 (1d98b21) and v1.7 (ed39e01), and their results are kept under Releases 1.0 to 1.7 as first built.
 
@@ -72,7 +72,7 @@ The README shows the routed block of release 1.7.1 (run r29, runs/pictures/r29_r
 Targets and results
 -------------------
 
-Each column is a release's sign-off in run r30, which gave the figures of its recorded sign-off (run r29 for releases 1.3.1, 1.4.1 and 1.7.1, run r28 for the others). The requirements per release are those under Releases 1.0 to 1.7 as first built, which also give the ECO bounds and each figure's notes for the first builds. Releases 1.2.1 and 1.3.1 keep release 1.0's die, which their netlists fill to 59.2 and 59.6 % on the floorplan, and every other target is met.
+Each column is a release's sign-off in run r31, which gave the figures of its recorded sign-off (run r29 for releases 1.3.1, 1.4.1 and 1.7.1, run r28 for the others). The requirements per release are those under Releases 1.0 to 1.7 as first built, which also give the ECO bounds and each figure's notes for the first builds. Releases 1.2.1 and 1.3.1 keep release 1.0's die, which their netlists fill to 59.2 and 59.6 % on the floorplan, and every other target is met.
 
 .. list-table::
    :header-rows: 1
@@ -825,7 +825,7 @@ Slacks are at slow on placement estimates with the clock tree and no setup repai
 Open items
 ----------
 
-These stand for releases 1.0.1 to 1.7.1 (run r30). ``signoff/pending`` holds no row, and the port register window check of releases 1.3.1, 1.4.1 and 1.7.1 finds every port register of both clocks within 0.1 ns of the mean arrival at slow and at fast (``make s150-port-window``, ``eco2-port-window``, ``area150-port-window``).
+These stand for releases 1.0.1 to 1.7.1 (run r31). ``signoff/pending`` holds no row, and the port register window check of releases 1.3.1, 1.4.1 and 1.7.1 finds every port register of both clocks within 0.1 ns of the mean arrival at slow and at fast (``make s150-port-window``, ``eco2-port-window``, ``area150-port-window``).
 
 - Sign-off's mutant draw on releases 1.2.1 and later keeps one survivor in the repaired FLUSH count, ``flush_request`` stuck at 0 where the counted starts are marked, since the locked testbench has no FLUSH that close to a ``bf_first``. The project's FLUSH port test fails on it (``make port-tests-fails``), but sign-off does not run that bench, so the survivor stays in sign-off's count (VIRDEN-CTM verification, Port tests).
 - Release 1.3.1 carries an antenna diode beside one SRAM address pin, listed in ``s150/flow/settings.tcl``, because sign-off's antenna check counts Metal2 on that net that the layout tool's check leaves out. The other releases pass sign-off's check without one, and no other net was compared between the two checks.
@@ -883,13 +883,13 @@ The project needs these installed tools: ``signoff`` (the project's sign-off com
    * - ``make ci``
      - the test command: lock, design and testbench checks, mutants, then the flow at full size through detailed routing with its checks, the early sign-off run on the placed design and equivalence of the routed netlist; then ECO 1.1's function checks, coverage and mutants on the patched copy, its ECO stages on the layout just built, their route check and equivalence with the patched RTL; then release 1.2's function checks, coverage and mutants, its flow from synthesis through detailed routing with the route check, equivalence of its routed netlist and the spare cell check; then the same for release 1.3, with its survivor proofs; then release 1.4's function checks, coverage, mutants and hand-made mutants, its ECO stage on the release 1.3 layout just built, its route check, equivalence with the patched RTL, ECO report with its failing inputs and the spare check with the used list; then release 1.5's function checks, hand-made mutants, coverage and mutants, its flow from synthesis through detailed routing with the floorplan check, the early sign-off run on its placed DEF, its final timing and route check, equivalence of its routed netlist and the spare check; then release 1.6's function checks, coverage, mutants and lane pair proofs, and its flow from synthesis through detailed routing with the same checks; then release 1.7's function checks, coverage, mutants, its lane pair, clamp and taps proofs with their mutants, the cycle comparison with release 1.6 and its failing copy, and its flow from synthesis through detailed routing with the same checks; and the port tests on every release's copy with their failing inputs (``make ci-ports``). The layouts and the function checks run as two streams side by side, and the layout stream takes over the remaining checks once its layouts are done (run r28)
    * - ``make signoff``
-     - release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts (``SIGNOFF_FLAGS=--record`` or ``--release`` pass on)
+     - release 1.0: rebuilds to GDS through the ECO stage, runs the whole sign-off in both modes, then the project's own scripts and ``make handoff`` (``SIGNOFF_FLAGS=--record`` or ``--release`` pass on)
    * - ``make signoff-eco1``
      - release 1.1: builds release 1.0's layout, applies the ECO patches to a copy and synthesizes it, runs the ECO stages on release 1.0's final database, then its whole sign-off, the own scripts on its layout and ``make handoff-eco1``
    * - ``make signoff-lp``
-     - release 1.2: builds its copy from release 1.0's sources, the ECO 1.1 patches and ``lp/rtl.patch``, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and ``make handoff-lp``
+     - release 1.2: builds release 1.0's final layout, which [frozen] compares with, and its copy from release 1.0's sources, the ECO 1.1 patches and ``lp/rtl.patch``, synthesizes and lays it out to GDS, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts on its layout and ``make handoff-lp``
    * - ``make signoff-150``
-     - release 1.3: builds its copy from release 1.2's with ``s150/rtl.patch`` and ``s150/bench.patch``, synthesizes and lays it out to GDS against ``s150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the spare check and the port register window on its layout and ``make handoff-150``
+     - release 1.3: builds release 1.0's final layout, which [frozen] compares with, and its copy from release 1.2's with ``s150/rtl.patch`` and ``s150/bench.patch``, synthesizes and lays it out to GDS against ``s150/constraints/``, proves the routed netlist against its RTL, then runs its whole sign-off, the own scripts, the spare check and the port register window on its layout and ``make handoff-150``
    * - ``make signoff-eco2``
      - release 1.4: builds release 1.3's layout, applies ``eco/eco2/`` to a copy of release 1.3's sources and synthesizes it, runs the ECO stage on release 1.3's final DEF, the GDS and its per-layer comparison with release 1.3's, equivalence and the ECO report, then its whole sign-off, the own scripts, the spare check with the used list and the port register window on its layout and ``make handoff-eco2`` (views, LEF pins against release 1.0's, and the changed-mask list)
    * - ``make signoff-band256``

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %. Release 1.7 keeps that core, where its netlist gives 62.4 %, and its slacks are at 6.666 ns. The r28 rows are the repaired releases' sign-offs, one row each, with the release in the stage column, each over its own core, the r29 rows the sign-offs of releases 1.3.1, 1.4.1 and 1.7.1 with their port registers in the window, and the r30 rows the release run of all eight from one fresh clone.
+One line per run that decided something. Slack is at the slow corner with the derates, ideal clocks and placement parasitics until the clock tree exists, and from sign-off's extraction once the design is routed. Hold is at the fast corner from r03 on. Area is the standard-cell area after the stage, macros excluded. Utilization is on the core (standard cells and macros over 4.55 mm2, and over 3.97 mm2 from r03 on, where the frozen outline gives 62.0 % on the floorplan). Release 1.5's rows from r18 to r20 are over its own core of 4.53 mm2, where its frozen outline gives 62.1 % on the floorplan, and release 1.6's from r21 on over its core of 3.57 mm2, where its frozen outline gives 61.6 %. Release 1.7 keeps that core, where its netlist gives 62.4 %, and its slacks are at 6.666 ns. The r28 rows are the repaired releases' sign-offs, one row each, with the release in the stage column, each over its own core, the r29 rows the sign-offs of releases 1.3.1, 1.4.1 and 1.7.1 with their port registers in the window, the r30 rows the release run of all eight from one fresh clone, and the r31 rows each release's sign-off target run alone in a fresh clone.
 
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 Run   Commit     Lanes Stage     WNS (ns)  TNS (ns)  Hold (ns)      Overflow DRC   Cell area   Util.
@@ -52,6 +52,14 @@ r30   d6a1b39    64    1.4.1     +0.109    0         +0.066         0        0  
 r30   d6a1b39    64    1.5.1     +0.279    0         +0.102         0        0     1.66 mm2    66.0 %
 r30   d6a1b39    64    1.6.1     +0.616    0         +0.078         0        0     1.46 mm2    65.2 %
 r30   d6a1b39    64    1.7.1     +0.155    0         +0.078         0        0     1.50 mm2    66.5 %
+r31   0dfe5ab    64    1.0.1     +0.727    0         +0.089         0        0     1.72 mm2    65.0 %
+r31   0dfe5ab    64    1.1.1     +0.724    0         +0.089         0        0     1.72 mm2    65.1 %
+r31   0dfe5ab    64    1.2.1     +0.369    0         +0.076         0        0     1.66 mm2    63.6 %
+r31   0dfe5ab    64    1.3.1     +0.109    0         +0.066         0        0     1.68 mm2    64.1 %
+r31   0dfe5ab    64    1.4.1     +0.109    0         +0.066         0        0     1.68 mm2    64.1 %
+r31   0dfe5ab    64    1.5.1     +0.279    0         +0.102         0        0     1.66 mm2    66.0 %
+r31   0dfe5ab    64    1.6.1     +0.616    0         +0.078         0        0     1.46 mm2    65.2 %
+r31   0dfe5ab    64    1.7.1     +0.155    0         +0.078         0        0     1.50 mm2    66.5 %
 ===== ========== ===== ========= ========= ========= ============== ======== ===== =========== ======
 
 Records:
@@ -86,3 +94,4 @@ Records:
 - r28_repair.rst: the FLUSH and AXI repair in every release, the port tests before and after it, what each rebuilt layout met and its change, the recorded sign-offs of releases 1.0.1 to 1.7.1 (SIGNOFF PASS each) and the port register window on releases 1.3.1, 1.4.1 and 1.7.1.
 - r29_port_window.rst: the causes of the port register window misses of releases 1.3.1, 1.4.1 and 1.7.1 (late arrivals against the budgets' midway mean, one delay a leaf read before the clock splits had wires), the flow changes, the layouts that decided them, and the recorded sign-offs (SIGNOFF PASS each, every port register within 0.1 ns at both corners).
 - r30_release_run.rst: the release run of releases 1.0.1 to 1.7.1 from one fresh clone of d6a1b39, release 1.7.1 with the release bars (SIGNOFF PASS each, every final DEF byte for byte), and the CI dry run of that commit (2,218 s).
+- r31_alone_runs.rst: release 1.2's and 1.3's sign-off targets failing alone from a clean checkout at [frozen], which reads release 1.0's final DEF, the make mend, and each of the eight sign-off targets alone in its own fresh clone of 0dfe5ab, release 1.7.1 with the release bars (SIGNOFF PASS each, every final DEF byte for byte).

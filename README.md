@@ -19,11 +19,11 @@ VIRDEN-CTM is the multi-echo corrosion thickness mapper of a phased-array inspec
 | 1.6.1 | v1.6.1 | 1.4's function in a 3.749 mm² die, paired lanes | `make signoff-area` | signed off |
 | 1.7.1 | v1.7.1 | 150 MHz grade of 1.6 in 1.6's die and pins | `make signoff-area150` | signed off |
 
-The tags v1.0.1 to v1.7.1 are on commit d6a1b39, from a fresh clone of which run r30 signed off all eight, one after the other. Releases 1.0 to 1.7 as first built (tags v1.0 to v1.7) carry both faults and are withdrawn. The integration notes say what the faults do at the ports (VIRDEN-CTM integration notes, Choosing a release).
+The tags v1.0.1 to v1.7.1 are on commit 0dfe5ab, at which run r31 signed off all eight, each by its make target alone in a fresh clone. Releases 1.0 to 1.7 as first built (tags v1.0 to v1.7) carry both faults and are withdrawn. The integration notes say what the faults do at the ports (VIRDEN-CTM integration notes, Choosing a release).
 
 ## Targets and results
 
-Each column is the sign-off of a release in run r30, from a fresh clone of commit d6a1b39 with an empty build folder, which kept every final DEF of the recorded sign-offs byte for byte (releases 1.3.1, 1.4.1 and 1.7.1 recorded in run r29, the others in run r28). Releases 1.1.1 and 1.4.1 keep the floorplans of releases 1.0.1 and 1.3.1, and releases 1.2.1 and 1.3.1 keep release 1.0's die, which their smaller netlists fill to 59.2 and 59.6 % on the floorplan. Every other target is met. The release record gives the requirements per release, the ECO bounds and the first builds' figures with their notes (VIRDEN-CTM releases, Targets and results).
+Each column is the sign-off of a release in run r31, by its make target alone in a fresh clone of commit 0dfe5ab with an empty build folder, which kept every final DEF of the recorded sign-offs byte for byte (releases 1.3.1, 1.4.1 and 1.7.1 recorded in run r29, the others in run r28). Releases 1.1.1 and 1.4.1 keep the floorplans of releases 1.0.1 and 1.3.1, and releases 1.2.1 and 1.3.1 keep release 1.0's die, which their smaller netlists fill to 59.2 and 59.6 % on the floorplan. Every other target is met. The release record gives the requirements per release, the ECO bounds and the first builds' figures with their notes (VIRDEN-CTM releases, Targets and results).
 
 | Target | Requirement | 1.0.1 | 1.1.1 | 1.2.1 | 1.3.1 | 1.4.1 | 1.5.1 | 1.6.1 | 1.7.1 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -64,16 +64,16 @@ The project needs the `signoff` command, which is its only sign-off judge, and t
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, every release's function checks, mutants and proofs, its layout through detailed routing with its checks, the port tests on every release's copy and the port window check on run r28's latencies | 2,218 s (r30) |
-| `make signoff` | release 1.0.1's layout to GDS, its whole sign-off and the own checks | 1,083 s (r30) |
-| `make signoff-eco1`, `-lp`, `-150`, `-eco2`, `-band256`, `-area`, `-area150` | the same for releases 1.1.1 to 1.7.1, with their hand-off views | 1,114 to 1,411 s each (r30) |
+| `make ci` | the test command, every release's function checks, mutants and proofs, its layout through detailed routing with its checks, the port tests on every release's copy and the port window check on run r28's latencies | 1,967 s (r31) |
+| `make signoff` | release 1.0.1's layout to GDS, its whole sign-off, the own checks and its hand-off views | 978 s (r31) |
+| `make signoff-eco1`, `-lp`, `-150`, `-eco2`, `-band256`, `-area`, `-area150` | the same for releases 1.1.1 to 1.7.1, each building every other release's layout that it reads | 1,189 to 1,551 s each (r31) |
 | `make handoff`, `make handoff-area150` and the like | GDS, LEF, Liberty, netlists, SPEF and SDC of a release, read back | |
 | `make function` | lock, design and testbench checks | |
 | `make port-tests`, `make port-tests-fails` | the FLUSH race and AXI order tests at the ports, and their failing inputs | |
 | `make port-window-fails` | the port window check on run r28's port register latencies, which must fail | |
 | `make budgets-trial` | the corner budgets trial on release 1.7's sources | |
 
-The eight sign-offs took 9,614 s in all from a fresh clone, the first two beside a CI dry run (run r30). Every other target is listed in the release record (VIRDEN-CTM releases, Commands), and the hand-off views are described in the integration notes (VIRDEN-CTM integration notes, Hand-off views).
+The eight sign-offs took 10,563 s in all, one after the other, each alone in its own fresh clone (run r31). Every other target is listed in the release record (VIRDEN-CTM releases, Commands), and the hand-off views are described in the integration notes (VIRDEN-CTM integration notes, Hand-off views).
 
 ## Repository
 
